@@ -1,0 +1,115 @@
+# =============================================================================
+# functional.sdc : clocks, interfaces and crossings of O1 and O0
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk_a   -period 941.176  [get_ports clk_a]
+create_clock -name clk_b   -period 1607.510 [get_ports clk_b]
+create_clock -name pkt_clk -period 1280     [get_ports pkt_clk]
+create_clock -name odu_clk -period $odu_clk_period [get_ports odu_clk]
+create_clock -name hclk    -period 4000     [get_ports hclk]
+
+foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
+    set_clock_uncertainty -hold 8 $clock
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Core clock mux
+# The gate of the source that the mode leaves off is held low where it enters
+# the OR gate, so the core tree carries only the mode's clock. Both select
+# synchronizers stay timed on their own clocks.
+set idle_gate [expr {$core_source eq "clk_a" ? "u_gate_b" : "u_gate_a"}]
+set_case_analysis 0 [get_pins u_core_clk_mux/$idle_gate/u_icg/GCLK]
+
+# Scan off, with scan_clk held low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports test_se]
+set_case_analysis 0 [get_ports scan_clk]
+
+source constraints/environment.sdc
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Packet switch, west edge
+# -----------------------------------------------------------------------------
+
+set packet_clock   [at_mean_arrival pkt_clk]
+set packet_inputs  [get_ports {ing_valid ing_data[*] ing_sop ing_eop ing_empty[*] ing_client[*] ing_length[*]}]
+set packet_outputs [get_ports {ing_ready ing_credit_valid ing_credit_client[*] ing_credit_init}]
+set_input_delay  {*}$packet_clock -max 640 $packet_inputs
+set_input_delay  {*}$packet_clock -min 60  $packet_inputs
+set_output_delay {*}$packet_clock -max 580 $packet_outputs
+set_output_delay {*}$packet_clock -min 0   $packet_outputs
+
+# -----------------------------------------------------------------------------
+# ODU framer, east edge
+# -----------------------------------------------------------------------------
+
+set framer_clock   [at_mean_arrival odu_clk]
+set framer_outputs [get_ports {egr_valid egr_data[*] egr_kind[*] egr_mfs}]
+set_input_delay  {*}$framer_clock -max $egr_input_delay  [get_ports egr_ready]
+set_input_delay  {*}$framer_clock -min 0                 [get_ports egr_ready]
+set_output_delay {*}$framer_clock -max $egr_output_delay $framer_outputs
+set_output_delay {*}$framer_clock -min 0                 $framer_outputs
+
+# -----------------------------------------------------------------------------
+# Register port and test, north edge
+# -----------------------------------------------------------------------------
+
+set fabric_clock     [at_mean_arrival hclk]
+set register_inputs  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set register_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp ahb_irq}]
+set_input_delay  {*}$fabric_clock -max 2200 $register_inputs
+set_input_delay  {*}$fabric_clock -min 0    $register_inputs
+set_output_delay {*}$fabric_clock -max 2000 $register_outputs
+set_output_delay {*}$fabric_clock -min 0    $register_outputs
+
+# Test ports keep their budgets on hclk. test_mode gates the chains' inputs
+# and outputs, so no path reaches them in this mode.
+set test_inputs [get_ports {test_mode test_se test_si[*]}]
+set_input_delay  {*}$fabric_clock -max 2200 $test_inputs
+set_input_delay  {*}$fabric_clock -min 0    $test_inputs
+set_output_delay {*}$fabric_clock -max 2000 [get_ports {test_so[*]}]
+set_output_delay {*}$fabric_clock -min 0    [get_ports {test_so[*]}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# The resets assert asynchronously and release through two-flop synchronizers.
+# Each is bounded to one period of its domain instead of being timed to a
+# clock edge, and has no hold check.
+foreach {port clock} [list core_rst_n $core_source pkt_rst_n pkt_clk odu_rst_n odu_clk] {
+    set bound [get_property [get_clocks $clock] period]
+    set_max_delay -ignore_clock_latency $bound -from [get_ports $port]
+    set_false_path -hold -from [get_ports $port]
+}
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# Every crossing between these asynchronous clocks passes a two-flop
+# synchronizer, a Gray-coded FIFO pointer or data held behind a synchronized
+# handshake. It is bounded to the faster clock's period, which keeps a
+# pointer's bits within one capture, and its hold check is dropped. The idle
+# mux source still clocks its select synchronizer and its status bit.
+set idle_source [expr {$core_source eq "clk_a" ? "clk_b" : "clk_a"}]
+set crossings [list \
+    $core_source pkt_clk       pkt_clk      $core_source \
+    $core_source odu_clk       odu_clk      $core_source \
+    $core_source hclk          hclk         $core_source \
+    pkt_clk      hclk          $idle_source hclk \
+    clk_a        clk_b         clk_b        clk_a]
+foreach {from to} $crossings {
+    set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

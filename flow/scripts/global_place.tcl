@@ -1,0 +1,28 @@
+# =============================================================================
+# global_place.tcl : timing-driven global placement
+# =============================================================================
+
+source flow/scripts/setup.tcl
+load_design 3_1_scan
+
+# Target density ten points above the rows' fill, and never below 0.55
+set block     [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set density [expr {max(0.55, $cell_area / $row_area + 0.10)}]
+puts [format "global_place: rows %.0f um2, cells %.0f um2, target density %.2f" $row_area $cell_area $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+estimate_parasitics -placement
+report_design_area
+write_db $build/3_2_global.odb

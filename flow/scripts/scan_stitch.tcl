@@ -1,0 +1,210 @@
+# =============================================================================
+# scan_stitch.tcl : eight scan chains stitched by location
+# =============================================================================
+
+source flow/scripts/setup.tcl
+load_design 3_2_global
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set chains 8
+
+# Clock domain of a flop: the clock port it comes from, or core for every flop
+# behind the core clock mux, whose select flops shift on scan_clk with it
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} break
+        if {[string match u_core_clk_mux/* [$driver getName]]} { return core }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    error "scan_stitch: no clock source for [$inst getName]"
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+proc first_stage {inst} {
+    return [string match *meta* [$inst getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Flops by domain
+# -----------------------------------------------------------------------------
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    dict lappend flops [clock_domain $inst] $inst
+}
+
+# One chain for each domain, the rest to whichever has the longest chains
+set share [dict create]
+dict for {domain members} $flops {
+    dict set share $domain 1
+}
+for {set spare [expr {$chains - [dict size $share]}]} {$spare > 0} {incr spare -1} {
+    set longest ""
+    set length 0
+    dict for {domain count} $share {
+        set per_chain [expr {double([llength [dict get $flops $domain]]) / $count}]
+        if {$per_chain > $length} {
+            set longest $domain
+            set length $per_chain
+        }
+    }
+    dict incr share $longest
+}
+
+# -----------------------------------------------------------------------------
+# Order
+# -----------------------------------------------------------------------------
+
+# Each domain is walked from south to north in 10 um bands, alternating
+# direction in x, and cut into its chains. Falling-edge flops close their
+# chain, so that each is loaded from the rising-edge flop before it in the
+# same cycle. No chain ends on a synchronizer's first stage.
+set band 10.0
+set ordered {}
+dict for {domain members} $flops {
+    set keyed {}
+    set falling {}
+    foreach inst $members {
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
+            lappend falling [list [expr {![first_stage $inst]}] [$inst getName] $inst]
+            continue
+        }
+        lassign [location $inst] x y
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    set walk {}
+    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+        lappend walk [lindex $entry 2]
+    }
+    set count  [dict get $share $domain]
+    set length [expr {int(ceil(double([llength $walk]) / $count))}]
+    for {set k 0} {$k < $count} {incr k} {
+        set chain [lrange $walk [expr {$k * $length}] [expr {($k + 1) * $length - 1}]]
+        if {$k == $count - 1} {
+            foreach entry [lsort -index 1 [lsort -integer -index 0 $falling]] {
+                lappend chain [lindex $entry 2]
+            }
+        }
+        set last [expr {[llength $chain] - 1}]
+        for {set i $last} {$i > 0 && [first_stage [lindex $chain $last]]} {incr i -1} {
+            if {![first_stage [lindex $chain $i]]} {
+                set moved [lindex $chain $i]
+                set chain [lreplace $chain $i $i]
+                lappend chain $moved
+            }
+        }
+        lappend ordered [list $domain $chain]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+
+proc output_net {inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $output connect $net
+    }
+    return $net
+}
+
+# An AND2 with test_mode beside the port, so that functional modes see no
+# path through the scan ports
+proc test_gate {name port_name} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] $name]
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    set pin [lindex [[$block findBTerm $port_name] getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 2000, [$box yMin]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $gate
+}
+
+# A tie cell left with no load goes too
+proc remove_idle_tie {net} {
+    if {$net eq "NULL"} return
+    set loads 0
+    set tie NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+
+set index 0
+set report [open $build/reports/scan_chains.txt w]
+foreach entry $ordered {
+    lassign $entry domain chain
+
+    # Chain input
+    set head [test_gate scan_in_gate_$index test_si\[$index\]]
+    [$head findITerm A] connect [[$block findBTerm test_si\[$index\]] getNet]
+    set net [odb::dbNet_create $block scan_in_$index]
+    [$head findITerm Y] connect $net
+
+    foreach inst $chain {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+
+    # Chain output. The RTL drives the port low through a buffer or tie,
+    # which is removed.
+    set port_net [[$block findBTerm test_so\[$index\]] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match {BUF*} [[$driver getMaster] getName]]} {
+            set tie_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            remove_idle_tie $tie_net
+        } else {
+            $iterm disconnect
+        }
+    }
+    set tail [test_gate scan_out_gate_$index test_so\[$index\]]
+    [$tail findITerm A] connect $net
+    [$tail findITerm Y] connect $port_net
+
+    puts $report "chain $index  domain $domain  flops [llength $chain]  first [[lindex $chain 0] getName]  last [[lindex $chain end] getName]"
+    foreach inst $chain {
+        puts $report "  [$inst getName]"
+    }
+    incr index
+}
+close $report
+
+global_connect
+write_db $build/3_3_stitched.odb

@@ -1,0 +1,280 @@
+// =============================================================================
+// egr_fifo.v : egress two-clock FIFO, 64 blocks with sideband
+// =============================================================================
+
+module egr_fifo (
+  // write side (core)
+  input  wire         wr_clk,
+  input  wire         wr_rst,
+  input  wire         wr_en,
+  input  wire [127:0] wr_data,
+  input  wire [1:0]   wr_kind,
+  input  wire         wr_mfs,
+  output reg  [6:0]   wr_level,
+
+  // read side (odu_clk)
+  input  wire         rd_clk,
+  input  wire         rd_rst,
+  output wire         rd_valid,
+  output wire [127:0] rd_data,
+  output wire [1:0]   rd_kind,
+  output wire         rd_mfs,
+  input  wire         rd_pop,
+  output wire         rd_flushing
+);
+
+  // Flush handshake codes, Gray ordered so that a synchronized copy is always
+  // a state that was really held.
+  localparam [1:0] W_IDLE  = 2'b00;
+  localparam [1:0] W_REQ   = 2'b01;
+  localparam [1:0] W_CLEAR = 2'b11;
+  localparam [1:0] W_DONE  = 2'b10;
+  localparam [1:0] R_RUN   = 2'b00;
+  localparam [1:0] R_PEND  = 2'b01;
+  localparam [1:0] R_ACK   = 2'b11;
+  localparam [1:0] R_EXIT  = 2'b10;
+
+  function [6:0] gray_to_bin;
+    input [6:0] gray;
+    integer i;
+    begin
+      gray_to_bin[6] = gray[6];
+      for (i = 5; i >= 0; i = i - 1)
+        gray_to_bin[i] = gray_to_bin[i+1] ^ gray[i];
+    end
+  endfunction
+
+  reg  [1:0] r_state;
+  reg  [6:0] r_gray;
+
+  // ---------------------------------------------------------------------------
+  // Write side
+  // ---------------------------------------------------------------------------
+
+  reg  [1:0]  w_state;
+  reg  [6:0]  w_bin;
+  reg  [6:0]  w_gray;
+  reg         w_full;
+  wire [1:0]  r_state_seen;
+  wire [6:0]  r_gray_seen;
+  wire [6:0]  r_bin_seen;
+  wire        w_running;
+  wire        w_push;
+  wire [6:0]  w_bin_next;
+  wire [6:0]  w_used_next;
+
+  sync_2ff #(.WIDTH(2)) u_sync_r_state (
+    .clk (wr_clk),
+    .rst (1'b0),
+    .d   (r_state),
+    .q   (r_state_seen)
+  );
+
+  sync_2ff #(.WIDTH(7)) u_sync_r_gray (
+    .clk (wr_clk),
+    .rst (w_state == W_CLEAR),
+    .d   (r_gray),
+    .q   (r_gray_seen)
+  );
+
+  // Flush sequence
+  always @(posedge wr_clk) begin
+    if (w_state == W_DONE) begin
+      if (r_state_seen != R_ACK)
+        w_state <= W_IDLE;
+    end else if (w_state == W_CLEAR) begin
+      if (!wr_rst)
+        w_state <= W_DONE;
+    end else if (w_state == W_REQ) begin
+      if (r_state_seen == R_ACK)
+        w_state <= W_CLEAR;
+    end else if (wr_rst | (r_state_seen == R_PEND)) begin
+      w_state <= W_REQ;
+    end
+  end
+
+  assign w_running = ~w_state[0] & ~wr_rst;
+  assign w_push = wr_en & w_running & ~w_full;
+  assign w_bin_next = w_bin + {6'd0, w_push};
+  assign r_bin_seen = gray_to_bin(r_gray_seen);
+  assign w_used_next = w_bin_next - r_bin_seen;
+
+  // Pointers
+  always @(posedge wr_clk) begin
+    if (w_state == W_CLEAR) begin
+      w_bin <= 7'd0;
+      w_gray <= 7'd0;
+      w_full <= 1'b0;
+    end else begin
+      w_bin <= w_bin_next;
+      w_gray <= w_bin_next ^ (w_bin_next >> 1);
+      w_full <= w_used_next[6];
+    end
+  end
+
+  // The scheduler holds while a flush is in progress, so a flushing FIFO
+  // reports itself full.
+  always @(posedge wr_clk) begin
+    if (w_running)
+      wr_level <= w_used_next;
+    else
+      wr_level <= 7'd64;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read side
+  // ---------------------------------------------------------------------------
+
+  reg  [6:0]   r_bin;
+  reg          read_pending;
+  reg          head_valid;
+  reg  [130:0] head_data;
+  reg          next_valid;
+  reg  [130:0] next_data;
+  wire         w_request_seen;
+  wire [6:0]   w_gray_seen;
+  wire         r_running;
+  wire         mem_ready;
+  wire         pop;
+  wire [1:0]   held_after_pop;
+  wire         mem_read;
+  wire [6:0]   r_bin_next;
+  wire [130:0] mem_data;
+  wire         head_free;
+  wire         head_from_next;
+  wire         head_from_mem;
+  wire         next_from_mem;
+
+  sync_2ff #(.WIDTH(1)) u_sync_w_request (
+    .clk (rd_clk),
+    .rst (1'b0),
+    .d   (w_state[0]),
+    .q   (w_request_seen)
+  );
+
+  sync_2ff #(.WIDTH(7)) u_sync_w_gray (
+    .clk (rd_clk),
+    .rst (r_state == R_ACK),
+    .d   (w_gray),
+    .q   (w_gray_seen)
+  );
+
+  // Flush sequence
+  always @(posedge rd_clk) begin
+    if (r_state == R_ACK) begin
+      if (!w_request_seen & !rd_rst)
+        r_state <= R_EXIT;
+    end else if (r_state == R_PEND) begin
+      if (w_request_seen)
+        r_state <= R_ACK;
+    end else if (r_state == R_EXIT) begin
+      r_state <= R_RUN;
+    end else if (rd_rst | w_request_seen) begin
+      r_state <= R_PEND;
+    end
+  end
+
+  assign r_running = ~r_state[0] & ~rd_rst;
+  assign rd_flushing = r_state[0];
+
+  // Prefetch into a two-word head
+  assign mem_ready = r_running & (r_gray != w_gray_seen);
+  assign pop = rd_pop & head_valid;
+  assign held_after_pop = {1'b0, head_valid} + {1'b0, next_valid} + {1'b0, read_pending} - {1'b0, pop};
+  assign mem_read = mem_ready & (held_after_pop < 2'd2);
+  assign r_bin_next = r_bin + {6'd0, mem_read};
+
+  always @(posedge rd_clk) begin
+    if (r_state == R_ACK) begin
+      r_bin <= 7'd0;
+      r_gray <= 7'd0;
+    end else begin
+      r_bin <= r_bin_next;
+      r_gray <= r_bin_next ^ (r_bin_next >> 1);
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (r_state[0])
+      read_pending <= 1'b0;
+    else
+      read_pending <= mem_read;
+  end
+
+  assign head_free = ~head_valid | pop;
+  assign head_from_next = head_free & next_valid;
+  assign head_from_mem = head_free & ~next_valid & read_pending;
+  assign next_from_mem = read_pending & ~head_from_mem;
+
+  always @(posedge rd_clk) begin
+    if (r_state[0] | rd_rst) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= ~head_free | next_valid | read_pending;
+      next_valid <= (next_valid & ~head_free) | next_from_mem;
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (head_from_next)
+      head_data <= next_data;
+    else if (head_from_mem)
+      head_data <= mem_data;
+  end
+
+  always @(posedge rd_clk) begin
+    if (next_from_mem)
+      next_data <= mem_data;
+  end
+
+  assign rd_valid = head_valid;
+  assign rd_data = head_data[127:0];
+  assign rd_kind = head_data[130:129];
+  assign rd_mfs = head_data[128];
+
+  // ---------------------------------------------------------------------------
+  // Storage
+  // ---------------------------------------------------------------------------
+
+  reg  [2:0]  side_mem [0:63];
+  reg  [2:0]  side_data;
+  wire [63:0] rdata0;
+  wire [63:0] rdata1;
+
+  ram_tp_64x64 u_ram0 (
+    .wclk  (wr_clk),
+    .we    (w_push),
+    .waddr (w_bin[5:0]),
+    .wdata (wr_data[127:64]),
+    .rclk  (rd_clk),
+    .re    (mem_read),
+    .raddr (r_bin[5:0]),
+    .rdata (rdata0)
+  );
+
+  ram_tp_64x64 u_ram1 (
+    .wclk  (wr_clk),
+    .we    (w_push),
+    .waddr (w_bin[5:0]),
+    .wdata (wr_data[63:0]),
+    .rclk  (rd_clk),
+    .re    (mem_read),
+    .raddr (r_bin[5:0]),
+    .rdata (rdata1)
+  );
+
+  // Kind and multiframe start
+  always @(posedge wr_clk) begin
+    if (w_push)
+      side_mem[w_bin[5:0]] <= {wr_kind, wr_mfs};
+  end
+
+  always @(posedge rd_clk) begin
+    if (mem_read)
+      side_data <= side_mem[r_bin[5:0]];
+  end
+
+  assign mem_data = {side_data, rdata0, rdata1};
+
+endmodule

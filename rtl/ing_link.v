@@ -1,0 +1,217 @@
+// =============================================================================
+// ing_link.v : ingress link, beat checks and credit output
+// =============================================================================
+
+module ing_link #(
+  parameter CLIENTS = 256
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         core_reset,
+
+  // packet switch
+  input  wire         ing_valid,
+  input  wire [127:0] ing_data,
+  input  wire         ing_sop,
+  input  wire         ing_eop,
+  input  wire [3:0]   ing_empty,
+  input  wire [7:0]   ing_client,
+  input  wire [13:0]  ing_length,
+  output reg          ing_ready,
+  output reg          ing_credit_valid,
+  output reg  [7:0]   ing_credit_client,
+  output reg          ing_credit_init,
+
+  // ingress FIFO write side
+  output reg          fifo_wr_en,
+  output reg  [155:0] fifo_wr_data,
+  input  wire         fifo_wr_room,
+
+  // credit crossing read side
+  input  wire         cred_valid,
+  input  wire [7:0]   cred_client,
+  output wire         cred_pop,
+
+  // clearing handshake with the core
+  input  wire         link_up,
+  output reg          clear_request,
+
+  output reg  [15:0]  drop_count_gray
+);
+
+  localparam [1:0] L_REQ  = 2'd0;
+  localparam [1:0] L_WAIT = 2'd1;
+  localparam [1:0] L_UP   = 2'd2;
+
+  reg  [1:0]  state;
+  wire        link_up_seen;
+  wire        link_reset;
+  wire        up;
+
+  sync_2ff #(.WIDTH(1)) u_sync_link_up (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (link_up),
+    .q   (link_up_seen)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Link state
+  // ---------------------------------------------------------------------------
+
+  // After a reset on either side the core is asked to clear, and the link
+  // comes up only on a rising link_up seen after that request, so a stale
+  // link_up from before the reset can never start an init.
+  assign link_reset = rst | core_reset;
+  assign up = (state == L_UP);
+
+  always @(posedge clk) begin
+    if (link_reset)
+      state <= L_REQ;
+    else if (state == L_REQ) begin
+      if (!link_up_seen)
+        state <= L_WAIT;
+    end else if (state == L_WAIT) begin
+      if (link_up_seen)
+        state <= L_UP;
+    end else if (!link_up_seen) begin
+      state <= L_WAIT;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (link_reset) begin
+      clear_request <= 1'b1;
+      ing_credit_init <= 1'b0;
+      ing_ready <= 1'b0;
+    end else begin
+      clear_request <= (state == L_REQ) & link_up_seen;
+      ing_credit_init <= (state == L_WAIT) & link_up_seen;
+      ing_ready <= up & link_up_seen & fifo_wr_room;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  reg         in_valid;
+  reg [127:0] in_data;
+  reg         in_sop;
+  reg         in_eop;
+  reg [3:0]   in_empty;
+  reg [7:0]   in_client;
+  reg [13:0]  in_length;
+
+  always @(posedge clk) begin
+    if (link_reset)
+      in_valid <= 1'b0;
+    else
+      in_valid <= ing_valid & ing_ready;
+  end
+
+  always @(posedge clk) begin
+    in_data <= ing_data;
+    in_sop <= ing_sop;
+    in_eop <= ing_eop;
+    in_empty <= ing_empty;
+    in_client <= ing_client;
+    in_length <= ing_length;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat checks
+  // ---------------------------------------------------------------------------
+
+  wire [3*CLIENTS-1:0] credit_flat;
+  wire [2:0]           credit_now;
+  wire [1:0]           spend;
+  wire                 client_ok;
+  wire                 format_ok;
+  wire                 credit_ok;
+  wire                 accept;
+  wire                 drop;
+  wire                 credit_take;
+
+  assign spend = in_sop ? 2'd2 : 2'd1;
+  assign client_ok = ({24'd0, in_client} < CLIENTS);
+  assign format_ok = (in_eop | (in_empty == 4'd0)) & ~(in_sop & (in_length == 14'd0));
+  assign credit_now = credit_flat[3*in_client +: 3];
+  assign credit_ok = (credit_now >= {1'b0, spend});
+  assign accept = in_valid & up & client_ok & format_ok & credit_ok;
+  assign drop = in_valid & up & ~(client_ok & format_ok & credit_ok);
+
+  // Switch credit copy
+  assign credit_take = cred_valid & up;
+  assign cred_pop = credit_take;
+
+  genvar c;
+  generate
+    for (c = 0; c < CLIENTS; c = c + 1) begin : g_credit
+      reg  [2:0] count;
+      wire       spent;
+      wire       returned;
+
+      assign spent = accept & (in_client == c);
+      assign returned = credit_take & (cred_client == c);
+
+      always @(posedge clk) begin
+        if (ing_credit_init)
+          count <= 3'd4;
+        else if (spent)
+          count <= count - {1'b0, spend} + {2'd0, returned};
+        else if (returned)
+          count <= count + 3'd1;
+      end
+
+      assign credit_flat[3*c +: 3] = count;
+    end
+  endgenerate
+
+  // FIFO write
+  always @(posedge clk) begin
+    if (link_reset)
+      fifo_wr_en <= 1'b0;
+    else
+      fifo_wr_en <= accept;
+  end
+
+  always @(posedge clk) begin
+    fifo_wr_data <= {in_length, in_client, in_empty, in_eop, in_sop, in_data};
+  end
+
+  // Credit output
+  always @(posedge clk) begin
+    if (link_reset)
+      ing_credit_valid <= 1'b0;
+    else
+      ing_credit_valid <= credit_take;
+  end
+
+  always @(posedge clk) begin
+    if (link_reset)
+      ing_credit_client <= 8'd0;
+    else if (credit_take)
+      ing_credit_client <= cred_client;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drop counter
+  // ---------------------------------------------------------------------------
+
+  reg  [15:0] drop_count;
+  wire [15:0] drop_count_next;
+
+  assign drop_count_next = drop_count + {15'd0, drop & (drop_count != 16'hffff)};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      drop_count <= 16'd0;
+      drop_count_gray <= 16'd0;
+    end else begin
+      drop_count <= drop_count_next;
+      drop_count_gray <= drop_count_next ^ (drop_count_next >> 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,614 @@
+// =============================================================================
+// prudhoe_map_tb.sv : self-checking top-level testbench of the mapper
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module prudhoe_map_tb;
+  import prudhoe_map_bench_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_CONTROL      = 16'h0004;
+  localparam logic [15:0] REG_CAL_LENGTH   = 16'h0008;
+  localparam logic [15:0] REG_CAL_SWAP     = 16'h000C;
+  localparam logic [15:0] REG_STATUS       = 16'h0010;
+  localparam logic [15:0] REG_IRQ_STATUS   = 16'h0014;
+  localparam logic [15:0] REG_IRQ_ENABLE   = 16'h0018;
+  localparam logic [15:0] REG_PERF_CYCLES  = 16'h0020;
+  localparam logic [15:0] REG_PERF_HELD    = 16'h0024;
+  localparam logic [15:0] REG_PERF_BLOCKS  = 16'h0028;
+  localparam logic [15:0] REG_PERF_CONTROL = 16'h002C;
+  localparam logic [15:0] REG_DROP_COUNT   = 16'h0030;
+  localparam logic [15:0] WINDOW_JUST      = 16'h1000;
+  localparam logic [15:0] WINDOW_CAL       = 16'h8000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5052_4D31;
+  localparam int MAX_POSITIONS = 8192;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real period_a   = 0.941176;
+  real period_b   = 1.607510;
+  real period_pkt = 1.28;
+  real period_odu = 1.5625;
+  real period_h   = 4.0;
+  real period_scan = 10.0;
+
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic pkt_clk = 1'b0;
+  logic odu_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic         core_rst_n = 1'b0;
+  logic         pkt_rst_n = 1'b0;
+  logic         odu_rst_n = 1'b0;
+  logic         ahb_hresetn = 1'b0;
+
+  logic         ing_valid;
+  logic [127:0] ing_data;
+  logic         ing_sop;
+  logic         ing_eop;
+  logic [3:0]   ing_empty;
+  logic [7:0]   ing_client;
+  logic [13:0]  ing_length;
+  logic         ing_ready;
+  logic         ing_credit_valid;
+  logic [7:0]   ing_credit_client;
+  logic         ing_credit_init;
+
+  logic         egr_valid;
+  logic [127:0] egr_data;
+  logic [1:0]   egr_kind;
+  logic         egr_mfs;
+  logic         egr_ready;
+
+  logic         ahb_hsel = 1'b0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+
+  logic         test_mode = 1'b0;
+  logic         test_se = 1'b0;
+  logic [7:0]   test_si = '0;
+  logic [7:0]   test_so;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // ---------------------------------------------------------------------------
+  // Design and models
+  // ---------------------------------------------------------------------------
+
+  prudhoe_map dut (
+    .clk_a             (clk_a),
+    .clk_b             (clk_b),
+    .pkt_clk           (pkt_clk),
+    .odu_clk           (odu_clk),
+    .hclk              (hclk),
+    .scan_clk          (scan_clk),
+    .core_rst_n        (core_rst_n),
+    .pkt_rst_n         (pkt_rst_n),
+    .odu_rst_n         (odu_rst_n),
+    .ing_valid         (ing_valid),
+    .ing_data          (ing_data),
+    .ing_sop           (ing_sop),
+    .ing_eop           (ing_eop),
+    .ing_empty         (ing_empty),
+    .ing_client        (ing_client),
+    .ing_length        (ing_length),
+    .ing_ready         (ing_ready),
+    .ing_credit_valid  (ing_credit_valid),
+    .ing_credit_client (ing_credit_client),
+    .ing_credit_init   (ing_credit_init),
+    .egr_valid         (egr_valid),
+    .egr_data          (egr_data),
+    .egr_kind          (egr_kind),
+    .egr_mfs           (egr_mfs),
+    .egr_ready         (egr_ready),
+    .ahb_hresetn       (ahb_hresetn),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_irq           (ahb_irq),
+    .test_mode         (test_mode),
+    .test_se           (test_se),
+    .test_si           (test_si),
+    .test_so           (test_so)
+  );
+
+  prudhoe_map_tb_switch switch_model (
+    .pkt_clk           (pkt_clk),
+    .pkt_rst_n         (pkt_rst_n),
+    .core_rst_n        (core_rst_n),
+    .ing_valid         (ing_valid),
+    .ing_data          (ing_data),
+    .ing_sop           (ing_sop),
+    .ing_eop           (ing_eop),
+    .ing_empty         (ing_empty),
+    .ing_client        (ing_client),
+    .ing_length        (ing_length),
+    .ing_ready         (ing_ready),
+    .ing_credit_valid  (ing_credit_valid),
+    .ing_credit_client (ing_credit_client),
+    .ing_credit_init   (ing_credit_init)
+  );
+
+  prudhoe_map_tb_framer framer (
+    .odu_clk           (odu_clk),
+    .odu_rst_n         (odu_rst_n),
+    .egr_valid         (egr_valid),
+    .egr_data          (egr_data),
+    .egr_kind          (egr_kind),
+    .egr_mfs           (egr_mfs),
+    .egr_ready         (egr_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clock generation
+  // ---------------------------------------------------------------------------
+
+  // Each clock starts at a phase drawn from the seed, since the domains
+  // are asynchronous.
+  bit scan_running;
+
+  initial begin
+    #($urandom_range(999) * 0.001);
+    forever #(period_a / 2.0) clk_a = ~clk_a;
+  end
+
+  initial begin
+    #($urandom_range(999) * 0.0016);
+    forever #(period_b / 2.0) clk_b = ~clk_b;
+  end
+
+  initial begin
+    #($urandom_range(999) * 0.00128);
+    forever #(period_pkt / 2.0) pkt_clk = ~pkt_clk;
+  end
+
+  initial begin
+    #($urandom_range(999) * 0.0015);
+    forever #(period_odu / 2.0) odu_clk = ~odu_clk;
+  end
+
+  initial begin
+    #($urandom_range(999) * 0.004);
+    forever #(period_h / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    forever begin
+      #(period_scan / 2.0);
+      if (scan_running)
+        scan_clk = ~scan_clk;
+      else
+        scan_clk = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+
+  int ahb_errors_seen;
+
+  task automatic ahb_address(input bit write, input logic [15:0] address, input logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  // Called at the falling edge after the address phase was taken
+  task automatic ahb_data_phase(input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit first_error_cycle = 1'b0;
+    int wait_cycles = 0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 16'($urandom);
+    ahb_hwdata = wdata;
+    while (!ahb_hreadyout) begin
+      if (ahb_hresp)
+        first_error_cycle = 1'b1;
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        fail("register port: hreadyout low for 4000 hclk cycles");
+        break;
+      end
+      @(negedge hclk);
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (error && !first_error_cycle)
+      fail("register port: ERROR response without its first, not-ready cycle");
+    @(negedge hclk);
+    ahb_hwdata = $urandom;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    @(negedge hclk);
+    while (!ahb_hreadyout)
+      @(negedge hclk);
+    ahb_address(write, address, size);
+    @(negedge hclk);
+    ahb_data_phase(wdata, rdata, error);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    ahb_transfer(1'b1, address, value, 3'b010, rdata, error);
+    if (error)
+      fail($sformatf("register write to 0x%04h answered ERROR", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    bit error;
+    ahb_transfer(1'b0, address, '0, 3'b010, value, error);
+    if (error)
+      fail($sformatf("register read of 0x%04h answered ERROR", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] read_value;
+    reg_read(address, read_value);
+    if ((read_value & mask) != (value & mask))
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     address, read_value, value, mask));
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] rdata;
+    bit error;
+    ahb_transfer(write, address, 32'h0000_1FFF, size, rdata, error);
+    if (!error)
+      fail($sformatf("%s of 0x%04h (size %0d) answered OKAY, ERROR expected",
+                     write ? "write" : "read", address, size));
+  endtask
+
+  task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int limit_ns);
+    logic [31:0] read_value;
+    realtime start = $realtime;
+    forever begin
+      reg_read(address, read_value);
+      if ((read_value & mask) == (value & mask))
+        return;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("register 0x%04h still 0x%08h after %0d ns, waiting for 0x%08h under 0x%08h",
+                       address, read_value, limit_ns, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calendar and client settings
+  // ---------------------------------------------------------------------------
+
+  logic [8:0] calendar [MAX_POSITIONS];
+  int calendar_length;
+  int mode;
+  int active_calendar;
+
+  function automatic void calendar_clear(int length);
+    calendar_length = length;
+    for (int i = 0; i < MAX_POSITIONS; i++)
+      calendar[i] = 9'h000;
+  endfunction
+
+  function automatic void calendar_set(int position, int client);
+    calendar[position] = {1'b1, client[7:0]};
+  endfunction
+
+  function automatic void calendar_spread(int first_client, int clients);
+    for (int i = 0; i < calendar_length; i++)
+      calendar_set(i, first_client + i % clients);
+  endfunction
+
+  task automatic write_just(int client, bit enable, int threshold);
+    reg_write(WINDOW_JUST + 16'(client * 4), {19'h0, enable, threshold[11:0]});
+    framer.client_enable[client] = enable;
+  endtask
+
+  task automatic write_calendar();
+    for (int i = 0; i < calendar_length; i++)
+      reg_write(WINDOW_CAL + 16'(i * 4), {23'h0, calendar[i]});
+  endtask
+
+  task automatic swap_calendar();
+    reg_write(REG_CAL_SWAP, 32'h1);
+    poll(REG_CAL_SWAP, 32'h1, 32'h0, 40000);
+    active_calendar ^= 1;
+    reg_expect(REG_CAL_SWAP, 32'h2, active_calendar << 1);
+  endtask
+
+  task automatic wait_core_ready();
+    poll(REG_STATUS, 32'h9, 32'h8, 20000);
+    while (!switch_model.initialised || switch_model.awaiting_init)
+      #20;
+  endtask
+
+  task automatic change_mode(int new_mode, bit enable);
+    framer.continuity_armed = 1'b0;
+    reg_write(REG_CONTROL, {30'h0, enable, new_mode[0]});
+    poll(REG_STATUS, 32'h6, {29'h0, 1'b0, new_mode[0], 1'b0}, 20000);
+    @(posedge odu_clk);
+    period_odu = new_mode ? 3.125 : 1.5625;
+    mode = new_mode;
+    #2000;
+  endtask
+
+  // Settings after a core reset, with every client of the calendar enabled
+  // at the given threshold.
+  task automatic bring_up(int threshold);
+    bit used [CLIENTS];
+    wait_core_ready();
+    active_calendar = 0;
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'h3, 32'h0);
+    reg_write(REG_CAL_LENGTH, calendar_length);
+    for (int c = 0; c < CLIENTS; c++)
+      used[c] = 1'b0;
+    for (int i = 0; i < calendar_length; i++)
+      if (calendar[i][8])
+        used[calendar[i][7:0]] = 1'b1;
+    for (int c = 0; c < CLIENTS; c++)
+      if (used[c])
+        write_just(c, 1'b1, threshold);
+    write_calendar();
+    swap_calendar();
+    framer.add_candidate(calendar, calendar_length);
+    reg_write(REG_CONTROL, 32'h2);
+    mode = 0;
+    #1000;
+    framer.arm_continuity();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_sent(int limit_ns);
+    realtime start = $realtime;
+    while (switch_model.total_left() > 0) begin
+      #100;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("switch still holds %0d packets after %0d ns", switch_model.total_left(), limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Every packet sent must arrive and every credit must come home.
+  task automatic wait_drained(int limit_ns);
+    realtime start = $realtime;
+    wait_sent(limit_ns);
+    while (!switch_model.credits_home() || framer.missing_packets(1'b0) > 0) begin
+      #100;
+      if ($realtime - start > limit_ns) begin
+        switch_model.report_credits();
+        void'(framer.missing_packets(1'b1));
+        return;
+      end
+    end
+  endtask
+
+  task automatic perf_figure(int window_ns);
+    logic [31:0] cycles;
+    logic [31:0] held;
+    logic [31:0] blocks;
+    int figure;
+    reg_write(REG_PERF_CONTROL, 32'h1);
+    reg_write(REG_PERF_CONTROL, 32'h0);
+    #(window_ns);
+    reg_write(REG_PERF_CONTROL, 32'h2);
+    reg_read(REG_PERF_CYCLES, cycles);
+    reg_read(REG_PERF_HELD, held);
+    reg_read(REG_PERF_BLOCKS, blocks);
+    reg_write(REG_PERF_CONTROL, 32'h0);
+    if (cycles <= held || cycles < window_ns / 4) begin
+      fail($sformatf("performance counters read cycles %0d, held %0d, blocks %0d", cycles, held, blocks));
+      return;
+    end
+    figure = int'((64'd1000 * blocks) / (cycles - held));
+    note($sformatf("core cycles %0d, held %0d, blocks %0d", cycles, held, blocks));
+    $display("FIGURE core_blocks_per_kcycle %0d", figure);
+    if (figure < 995)
+      fail($sformatf("core_blocks_per_kcycle %0d is below 995", figure));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset(real length_ns);
+    open_reset_window();
+    framer.core_reset();
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pkt_reset(real length_ns);
+    open_reset_window();
+    pkt_rst_n = 1'b0;
+    #(length_ns);
+    pkt_rst_n = 1'b1;
+  endtask
+
+  task automatic odu_reset(real length_ns);
+    open_reset_window();
+    framer.egress_cut($realtime + 1.0e6);
+    odu_rst_n = 1'b0;
+    #(length_ns);
+    odu_rst_n = 1'b1;
+    framer.egress_cut($realtime + 100.0);
+    fork
+      begin
+        while (!framer.synced)
+          #20;
+        reset_boundary();
+        framer.arm_continuity();
+      end
+    join_none
+  endtask
+
+  // ahb_hresetn is synchronous; it is driven at falling edges of hclk.
+  task automatic ahb_reset(int cycles);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hresetn = 1'b0;
+    repeat (cycles) begin
+      @(negedge hclk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail("register port not ready with OKAY during ahb_hresetn");
+    end
+    ahb_hresetn = 1'b1;
+  endtask
+
+  // A write and a read back, the write taken at the first edge after reset
+  task automatic ahb_reset_then_access(int cycles, logic [15:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hresetn = 1'b0;
+    repeat (cycles)
+      @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    ahb_address(1'b1, address, 3'b010);
+    @(negedge hclk);
+    ahb_data_phase(value, rdata, error);
+    if (error)
+      fail("write in the first cycle after ahb_hresetn answered ERROR");
+    ahb_address(1'b0, address, 3'b010);
+    @(negedge hclk);
+    ahb_data_phase('0, rdata, error);
+    if (error || rdata != value)
+      fail($sformatf("read after ahb_hresetn gave 0x%08h (error %0d), 0x%08h written", rdata, error, value));
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    pkt_rst_n = 1'b0;
+    odu_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    #40;
+    repeat (3) @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    #($urandom_range(3000) * 0.001);
+    odu_rst_n = 1'b1;
+    #($urandom_range(3000) * 0.001);
+    pkt_rst_n = 1'b1;
+    #($urandom_range(3000) * 0.001);
+    core_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  `include "prudhoe_map_tb_runs.sv"
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  string test_name;
+  int seed;
+  int limit_us;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      period_a = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload_o1";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    limit_us = 200;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    $display("note: run %s, seed %0d, clk_a period %0.6f ns", test_name, seed, period_a);
+
+    power_on();
+    case (test_name)
+      "workload_o1":  run_workload(0);
+      "workload_o0":  run_workload(1);
+      "known_answer": run_known_answer();
+      "resets":       run_resets();
+      "reset_min":    run_reset_min();
+      "mode_swap":    run_mode_swap();
+      "clients":      run_clients();
+      "overhead":     run_overhead();
+      "window":       run_window();
+      "interleave":   run_interleave();
+      "registers":    run_registers();
+      default:        fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // Stop soon after the first failure, so that failing runs stay short.
+  initial begin
+    forever begin
+      #100;
+      if (errors > 0) begin
+        #2000;
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    #1;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish within %0d us", limit_us));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    void'(framer.missing_packets(1'b1));
+    note($sformatf("blocks %0d (data %0d, stuff %0d), multiframes %0d, packets received %0d, lost %0d, cut %0d, receiver errors in reset windows %0d",
+                   framer.blocks, framer.data_blocks, framer.stuff_blocks, framer.multiframes,
+                   received_packets, lost_packets, truncated_packets, allowed_receiver_errors));
+    note($sformatf("beats %0d, credits returned %0d, throttled cycles %0d of %0d",
+                   switch_model.beats, switch_model.credit_returns,
+                   switch_model.throttled_cycles, switch_model.valid_cycles));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+endmodule

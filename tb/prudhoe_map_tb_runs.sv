@@ -1,0 +1,566 @@
+// =============================================================================
+// prudhoe_map_tb_runs.sv : runs of the top-level testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  task automatic queue_all(int first_client, int clients, int count, int min_length, int max_length);
+    for (int c = first_client; c < first_client + clients; c++)
+      switch_model.queue_packets(c, count, min_length, max_length);
+  endtask
+
+  // Positions of backlogged clients must all carry data while the switch
+  // still holds packets for every one of them.
+  task automatic stuff_window(int first_client, int clients, int settle_ns, int min_left);
+    int least;
+    for (int c = first_client; c < first_client + clients; c++)
+      framer.stuff_check_client[c] = 1'b1;
+    #(settle_ns);
+    framer.stuff_check_on = 1'b1;
+    do begin
+      #200;
+      least = 1 << 30;
+      for (int c = first_client; c < first_client + clients; c++)
+        if (switch_model.packets_left(c) < least)
+          least = switch_model.packets_left(c);
+    end while (least > min_left);
+    framer.stuff_check_on = 1'b0;
+    for (int c = first_client; c < first_client + clients; c++)
+      framer.stuff_check_client[c] = 1'b0;
+  endtask
+
+  task automatic wait_beat();
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge pkt_clk);
+      if (ing_valid && ing_ready)
+        return;
+    end
+  endtask
+
+  task automatic wait_block();
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge odu_clk);
+      if (egr_valid && egr_ready)
+        return;
+    end
+  endtask
+
+  task automatic wait_init();
+    while (!switch_model.initialised || switch_model.awaiting_init)
+      #20;
+  endtask
+
+  task automatic wait_resync();
+    while (!framer.synced)
+      #20;
+  endtask
+
+  task automatic expect_no_stuff();
+    if (framer.stuff_violations != 0)
+      fail($sformatf("%0d stuff blocks at positions of clients that the switch kept supplied",
+                     framer.stuff_violations));
+  endtask
+
+  task automatic expect_first_beat_taken();
+    if (switch_model.first_beat_after_init != 1)
+      fail($sformatf("first beat after ing_credit_init taken %0d cycles after ing_ready rose",
+                     switch_model.first_beat_after_init - 1));
+    switch_model.first_beat_after_init = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload, O1 or O0
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload(int o0);
+    calendar_clear(480);
+    calendar_spread(0, 48);
+    bring_up(0);
+    if (o0) begin
+      change_mode(1, 1'b1);
+      framer.arm_continuity();
+      switch_model.min_burst = 2;
+      switch_model.max_burst = 2;
+      queue_all(0, 48, 24, 64, 64);
+    end else begin
+      queue_all(0, 48, 6, 1, 2000);
+    end
+    fork
+      stuff_window(0, 48, 3000, 2);
+      begin
+        #3000;
+        perf_figure(o0 ? 6000 : 4000);
+      end
+    join
+    expect_no_stuff();
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Worst legal interleave at the O1 rate
+  // ---------------------------------------------------------------------------
+
+  task automatic run_interleave();
+    calendar_clear(240);
+    calendar_spread(0, 60);
+    bring_up(0);
+    switch_model.min_burst = 2;
+    switch_model.max_burst = 2;
+    queue_all(0, 60, 10, 64, 80);
+    stuff_window(0, 60, 2500, 2);
+    expect_no_stuff();
+    wait_drained(40000);
+    if (switch_model.throttled_cycles * 50 > switch_model.valid_cycles)
+      fail($sformatf("ing_ready held back %0d of %0d beat cycles",
+                     switch_model.throttled_cycles, switch_model.valid_cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Known answers: single packets to an idle client
+  // ---------------------------------------------------------------------------
+
+  localparam int KNOWN_CLIENT = 5;
+  localparam int SELF_CHECK_CLIENT = 255;
+
+  logic [127:0] vectors [0:4095];
+
+  task automatic run_known_answer();
+    int cases;
+    int index;
+    int base [$];
+    int lengths [$];
+    int first_block [$];
+    int block_count [$];
+
+    $readmemh("tests/cases/gfp_single_packets.hex", vectors);
+    cases = vectors[0][31:0];
+    if (cases < 1 || cases > 64) begin
+      fail("known-answer vectors missing or unreadable");
+      return;
+    end
+
+    // unpack the cases
+    index = 1;
+    for (int k = 0; k < cases; k++) begin
+      int length = vectors[index][47:32];
+      int words = vectors[index][31:16];
+      int count = vectors[index][15:0];
+      base.push_back(fixed_bytes.size());
+      lengths.push_back(length);
+      for (int w = 0; w < words; w++)
+        for (int b = 0; b < 16; b++)
+          fixed_bytes.push_back(vectors[index + 1 + w][127 - 8 * b -: 8]);
+      first_block.push_back(index + 1 + words);
+      block_count.push_back(count);
+      index += 1 + words + count;
+    end
+
+    // The testbench's own receiver first decodes the model's stream.
+    for (int k = 0; k < cases; k++) begin
+      packet_t packet = new_packet(lengths[k]);
+      packet.offset = base[k];
+      expected[SELF_CHECK_CLIENT].push_back(packet);
+    end
+    for (int k = 0; k < cases; k++)
+      for (int j = 0; j < block_count[k]; j++)
+        framer.receive_block(SELF_CHECK_CLIENT, vectors[first_block[k] + j]);
+    if (expected[SELF_CHECK_CLIENT].size() != 0)
+      fail("testbench receiver does not decode the model's known-answer stream");
+
+    // one position in 16 for the idle client, traffic on the others
+    calendar_clear(64);
+    for (int i = 0; i < 64; i++)
+      calendar_set(i, (i % 16 == 0) ? KNOWN_CLIENT : 8 + i % 6);
+    bring_up(0);
+    queue_all(8, 6, 5, 1, 600);
+
+    framer.known_active[KNOWN_CLIENT] = 1'b1;
+    for (int k = 0; k < cases; k++) begin
+      realtime start;
+      for (int j = 0; j < block_count[k]; j++)
+        framer.known_blocks[KNOWN_CLIENT].push_back(vectors[first_block[k] + j]);
+      switch_model.queue_fixed(KNOWN_CLIENT, base[k], lengths[k]);
+      framer.known_last_beat[KNOWN_CLIENT] = 1.0e12;
+      while (switch_model.packets_left(KNOWN_CLIENT) > 0)
+        @(posedge pkt_clk);
+      framer.known_last_beat[KNOWN_CLIENT] = $realtime + 150.0;
+      framer.known_positions_after[KNOWN_CLIENT] = 0;
+      start = $realtime;
+      while (framer.known_blocks[KNOWN_CLIENT].size() > 0 && $realtime - start < 40000.0)
+        #50;
+      if (framer.known_blocks[KNOWN_CLIENT].size() > 0)
+        fail($sformatf("known answer %0d (%0d bytes): %0d blocks never came", k, lengths[k],
+                       framer.known_blocks[KNOWN_CLIENT].size()));
+      if (framer.known_positions_after[KNOWN_CLIENT] > 7)
+        fail($sformatf("known answer %0d (%0d bytes): last byte left %0d positions after the last beat",
+                       k, lengths[k], framer.known_positions_after[KNOWN_CLIENT]));
+      #300;
+    end
+    wait_drained(20000);
+    #1500;
+    if (framer.known_blocks[KNOWN_CLIENT].size() != 0)
+      fail("known-answer blocks left over");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic run_resets();
+    calendar_clear(160);
+    calendar_spread(0, 40);
+    bring_up(0);
+    queue_all(0, 40, 8, 1, 500);
+    #3000;
+
+    // core
+    core_reset(20.0);
+    bring_up(0);
+    expect_first_beat_taken();
+    #3000;
+
+    // packet side
+    pkt_reset(20.0);
+    wait_init();
+    #200;
+    expect_first_beat_taken();
+    reg_expect(REG_CONTROL, 32'h3, 32'h2);
+    #3000;
+
+    // egress
+    odu_reset(20.0);
+    #3000;
+
+    // register port, with accesses in the first cycle after it
+    ahb_reset_then_access(2, REG_IRQ_ENABLE, 32'h5);
+    ahb_reset_then_access(3, REG_CAL_LENGTH, calendar_length);
+    reg_expect(REG_CONTROL, 32'h3, 32'h2);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    #2000;
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets at their minimum lengths
+  // ---------------------------------------------------------------------------
+
+  task automatic run_reset_min();
+    logic [31:0] value;
+    queue_all(0, 32, 12, 1, 300);
+
+    // core resets cut the ingress at several points of a beat's crossing
+    wait_core_ready();
+    for (int k = 0; k < 4; k++) begin
+      wait_init();
+      wait_beat();
+      repeat (k * 2) @(posedge pkt_clk);
+      #(k * period_pkt / 4.0);
+      core_reset(16.0);
+      #($urandom_range(400, 50));
+    end
+
+    // all four together, each at its minimum length
+    wait_init();
+    wait_beat();
+    open_reset_window();
+    framer.core_reset();
+    framer.egress_cut($realtime + 1.0e6);
+    @(negedge hclk);
+    ahb_hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    pkt_rst_n = 1'b0;
+    odu_rst_n = 1'b0;
+    repeat (2) @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    #8.0;
+    core_rst_n = 1'b1;
+    pkt_rst_n = 1'b1;
+    odu_rst_n = 1'b1;
+    framer.egress_cut($realtime + 100.0);
+
+    // traffic must recover
+    calendar_clear(64);
+    calendar_spread(0, 32);
+    bring_up(0);
+    #2000;
+
+    // packet side, at each pkt_clk cycle after a beat and a sub-cycle phase
+    for (int k = 0; k < 8; k++) begin
+      wait_beat();
+      repeat (k) @(posedge pkt_clk);
+      #(k * period_pkt / 8.0);
+      pkt_reset(16.0);
+      wait_init();
+      #($urandom_range(300, 100));
+    end
+
+    // egress, at each odu_clk cycle after a block
+    for (int k = 0; k < 8; k++) begin
+      wait_block();
+      repeat (k) @(posedge odu_clk);
+      #(k * period_odu / 8.0);
+      odu_reset(16.0);
+      wait_resync();
+      #($urandom_range(300, 100));
+    end
+
+    // register port, at each cycle of a core register read in flight
+    for (int k = 0; k < 6; k++) begin
+      @(negedge hclk);
+      ahb_address(1'b0, REG_CAL_LENGTH, 3'b010);
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      repeat (k) @(negedge hclk);
+      ahb_reset(2);
+      reg_expect(REG_CAL_LENGTH, 32'h1FFF, 64);
+      reg_expect(REG_CONTROL, 32'h3, 32'h2);
+    end
+
+    reg_read(REG_STATUS, value);
+    #2000;
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calendar swap in traffic, and mode changes O1 to O0 to O1
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mode_swap();
+    // calendar A: clients 0 to 29; calendar B: clients 0 to 39
+    calendar_clear(120);
+    calendar_spread(0, 30);
+    bring_up(0);
+    for (int c = 30; c < 40; c++)
+      write_just(c, 1'b1, 0);
+    queue_all(0, 40, 6, 1, 500);
+    #2500;
+
+    calendar_clear(120);
+    calendar_spread(0, 40);
+    write_calendar();
+    framer.add_candidate(calendar, calendar_length);
+    swap_calendar();
+    wait_drained(40000);
+
+    // O0, then a register port reset in traffic, which must change nothing
+    change_mode(1, 1'b1);
+    framer.arm_continuity();
+    queue_all(0, 40, 4, 1, 300);
+    #3000;
+    ahb_reset(2);
+    reg_expect(REG_CONTROL, 32'h3, 32'h3);
+    reg_expect(REG_STATUS, 32'h6, 32'h2);
+    reg_expect(REG_CAL_LENGTH, 32'h1FFF, calendar_length);
+    wait_drained(40000);
+
+    // back to O1
+    change_mode(0, 1'b1);
+    framer.arm_continuity();
+    queue_all(0, 40, 3, 1, 500);
+    wait_drained(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Client patterns
+  // ---------------------------------------------------------------------------
+
+  task automatic run_clients();
+    // client 1 back to back, 2 and 3 alternating, 4 and 5 heavy
+    calendar_clear(128);
+    for (int i = 0; i < 128; i++) begin
+      int slot = i % 16;
+      if (slot < 4)
+        calendar_set(i, 1);
+      else if (slot < 8)
+        calendar_set(i, 2 + slot % 2);
+      else if (slot < 12)
+        calendar_set(i, 4);
+      else if (slot < 14)
+        calendar_set(i, 5);
+      else
+        calendar_set(i, 6 + slot % 2);
+    end
+    bring_up(0);
+
+    // clients returning while their residue write-back is pending
+    switch_model.min_burst = 2;
+    switch_model.max_burst = 2;
+    queue_all(2, 2, 30, 17, 100);
+    wait_sent(20000);
+
+    // a long packet to one client while another reads back to back
+    switch_model.max_burst = 4;
+    switch_model.queue_packets(4, 1, 16383, 16383);
+    switch_model.queue_packets(5, 2, 2000, 4000);
+    switch_model.queue_packets(1, 40, 1, 200);
+    queue_all(6, 2, 6, 1, 300);
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Overhead counts, unassigned and disabled positions
+  // ---------------------------------------------------------------------------
+
+  task automatic run_overhead();
+    // clients 240 to 255 first in the multiframe and again at its end
+    calendar_clear(64);
+    for (int i = 0; i < 16; i++) begin
+      calendar_set(i, 240 + i);
+      calendar_set(48 + i, 255 - i);
+    end
+    for (int i = 32; i < 48; i++)
+      calendar_set(i, 100 + i % 4);
+    bring_up(0);
+    write_just(101, 1'b1, 2);
+    write_just(102, 1'b1, 5);
+    write_just(103, 1'b0, 0);
+    queue_all(240, 16, 8, 1, 300);
+    queue_all(100, 4, 6, 1, 300);
+    #4000;
+
+    // scheduler disabled, then enabled again
+    framer.add_disabled();
+    reg_write(REG_CONTROL, 32'h0);
+    #1500;
+    framer.forbid_data = 1'b1;
+    #1500;
+    framer.forbid_data = 1'b0;
+    reg_write(REG_CONTROL, 32'h2);
+    #3000;
+
+    // A tail whose accumulator sits below the threshold is never closed, so
+    // thresholds return to zero before the drain.
+    if (framer.client_data[103] != 0)
+      fail("data blocks for client 103, whose positions are disabled");
+    write_just(101, 1'b1, 0);
+    write_just(102, 1'b1, 0);
+    write_just(103, 1'b1, 0);
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Window rule: four positions in 16, and eight beyond it
+  // ---------------------------------------------------------------------------
+
+  task automatic run_window();
+    // client 1 at the limit, client 2 with eight adjacent positions
+    calendar_clear(128);
+    for (int i = 0; i < 128; i++) begin
+      int slot = i % 32;
+      if (slot < 4 || (slot >= 16 && slot < 20))
+        calendar_set(i, 1);
+      else if (slot >= 4 && slot < 12)
+        calendar_set(i, 2);
+      else if (slot >= 24 && slot < 28)
+        calendar_set(i, 3 + slot % 4);
+    end
+    bring_up(0);
+    switch_model.queue_packets(1, 14, 1000, 1500);
+    switch_model.queue_packets(2, 20, 1000, 1500);
+    queue_all(3, 4, 4, 64, 600);
+    stuff_window(1, 1, 2500, 3);
+    expect_no_stuff();
+    if (framer.client_stuff[2] == 0)
+      fail("no stuff block for the client beyond the window rule");
+    wait_drained(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port, beat checks and interrupts
+  // ---------------------------------------------------------------------------
+
+  task automatic run_registers();
+    logic [31:0] first;
+    logic [31:0] second;
+
+    wait_core_ready();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'h3, 32'h0);
+    reg_expect(REG_CAL_LENGTH, 32'h1FFF, 7680);
+    reg_expect(REG_CAL_SWAP, 32'h3, 32'h0);
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, 32'h0);
+
+    // access errors
+    reg_expect_error(1'b0, 16'h0040, 3'b010);
+    reg_expect_error(1'b1, 16'h0040, 3'b010);
+    reg_expect_error(1'b0, REG_ID, 3'b000);
+    reg_expect_error(1'b1, REG_CONTROL, 3'b001);
+    reg_expect(REG_CONTROL, 32'h3, 32'h0);
+
+    // windows keep their widths
+    reg_write(WINDOW_JUST + 16'h3FC, 32'hFFFF_FFFF);
+    reg_expect(WINDOW_JUST + 16'h3FC, 32'hFFFF_FFFF, 32'h1FFF);
+    reg_write(WINDOW_CAL + 16'h7FFC, 32'hFFFF_FFFF);
+    reg_expect(WINDOW_CAL + 16'h7FFC, 32'hFFFF_FFFF, 32'h1FF);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7);
+
+    // core in reset: windows and core registers answer ERROR
+    core_rst_n = 1'b0;
+    open_reset_window();
+    framer.core_reset();
+    #100;
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    reg_expect_error(1'b0, WINDOW_JUST, 3'b010);
+    reg_expect_error(1'b1, WINDOW_CAL, 3'b010);
+    reg_expect_error(1'b0, REG_CONTROL, 3'b010);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    core_rst_n = 1'b1;
+
+    // traffic on clients 1 to 4, client 8 held without positions
+    calendar_clear(64);
+    calendar_spread(1, 4);
+    bring_up(0);
+    write_just(8, 1'b1, 0);
+    if (!ahb_irq)
+      fail("ahb_irq low after a swap with the swap interrupt enabled");
+    reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h7, 32'h0);
+    if (ahb_irq)
+      fail("ahb_irq high after its status was cleared");
+    queue_all(1, 4, 4, 1, 400);
+    // Three beats of 40 bytes spend four credits and complete three blocks,
+    // so client 8 is left with one credit.
+    switch_model.queue_packets(8, 1, 40, 40);
+    while (switch_model.packets_left(8) > 0 || switch_model.outstanding[8] != 3)
+      #20;
+
+    // beats that the ingress checks must drop
+    switch_model.queue_bad_beat(8, 1'b1, 1'b1, 11, 5);
+    switch_model.queue_bad_beat(9, 1'b0, 1'b0, 5, 0);
+    switch_model.queue_bad_beat(9, 1'b1, 1'b1, 0, 0);
+    while (switch_model.bad_beats.size() > 0)
+      #20;
+    #500;
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // frozen counters hold still
+    reg_write(REG_PERF_CONTROL, 32'h2);
+    reg_read(REG_PERF_CYCLES, first);
+    #200;
+    reg_read(REG_PERF_CYCLES, second);
+    if (first != second || first == 0)
+      fail($sformatf("frozen PERF_CYCLES moved from %0d to %0d", first, second));
+    reg_write(REG_PERF_CONTROL, 32'h0);
+
+    // client 8 gets positions and its packet must come out whole
+    calendar_clear(64);
+    calendar_spread(1, 8);
+    write_calendar();
+    framer.add_candidate(calendar, calendar_length);
+    swap_calendar();
+    wait_drained(40000);
+
+    // a mode change sets its interrupt
+    change_mode(1, 1'b1);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+    change_mode(0, 1'b1);
+    framer.arm_continuity();
+    #1000;
+  endtask
