@@ -22,11 +22,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Core clock mux
-# The gate of the source that the mode leaves off is held low where it enters
-# the OR gate, so the core tree carries only the mode's clock. Both select
+# The branch of the source that the mode leaves off is held low at its OR
+# gate input, so the core tree carries only the mode's clock. Both select
 # synchronizers stay timed on their own clocks.
-set idle_gate [expr {$core_source eq "clk_a" ? "u_gate_b" : "u_gate_a"}]
-set_case_analysis 0 [get_pins u_core_clk_mux/$idle_gate/u_icg/GCLK]
+set idle_branch [expr {$core_source eq "clk_a" ? "B" : "A"}]
+set_case_analysis 0 [get_pins u_core_clk_mux/u_merge/$idle_branch]
 
 # Scan off, with scan_clk held low
 set_case_analysis 0 [get_ports test_mode]

@@ -234,7 +234,24 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 
 proc clock_domain {inst} {
+    global domain_of_net
     set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [info exists domain_of_net([$net getName])]} {
+        return $domain_of_net([$net getName])
+    }
+    set first $net
+    set domain [trace_clock $net]
+    if {$domain ne "" && $first ne "NULL"} {
+        set domain_of_net([$first getName]) $domain
+    }
+    if {$domain eq ""} {
+        return unclocked
+    }
+    return $domain
+}
+
+# Walk back from a clock net through buffers to its port or the core mux
+proc trace_clock {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver NULL
@@ -248,7 +265,7 @@ proc clock_domain {inst} {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
     }
-    return unclocked
+    return ""
 }
 
 # The loads of a net that take scan data, following buffers and inverters

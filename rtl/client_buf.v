@@ -27,6 +27,7 @@ module client_buf #(
   input  wire [1:0]   busy_valid,
   input  wire [7:0]   busy_client0,
   input  wire [7:0]   busy_client1,
+  input  wire         close_ready,
   output wire         close_req,
   output wire [7:0]   close_client,
 
@@ -54,11 +55,16 @@ module client_buf #(
   reg  [127:0] r2_data;
   wire [3:0]   bank_free;
   wire         r2_go = r2_valid & bank_free[r2_bank];
-  wire         blk_take = blk_valid & blk_ready;
 
-  wire [2*CLIENTS-1:0] wp_bus;
-  wire [2*CLIENTS-1:0] rp_bus;
-  wire [3*CLIENTS-1:0] fill_bus;
+  wire [3*CLIENTS-1:0] arrive_bus;
+  wire [3*CLIENTS-1:0] leave_bus;
+  wire [2*CLIENTS-1:0] bank_bus;
+
+  // A client's write pointer is its arrival count plus the block still held
+  // in the write stage.
+  wire [1:0] write_arrived = bank_bus[2*blk_client +: 2];
+  wire       write_staged  = r2_valid & (r2_client == blk_client);
+  wire [1:0] write_bank    = write_arrived + {1'b0, write_staged};
 
   assign blk_ready = !r2_valid | r2_go;
 
@@ -69,7 +75,7 @@ module client_buf #(
       r2_valid <= blk_valid;
     if (blk_ready) begin
       r2_client <= blk_client;
-      r2_bank   <= wp_bus[2*blk_client +: 2];
+      r2_bank   <= write_bank;
       r2_data   <= blk_data;
     end
   end
@@ -78,22 +84,37 @@ module client_buf #(
   // S2 lookups
   // ---------------------------------------------------------------------------
 
-  (* keep *) reg [7:0] id_table;
-  (* keep *) reg [7:0] id_tail;
-  (* keep *) reg [7:0] id_pipe;
+  // The client ID is decoded before its S2 register, so each lookup is a
+  // plain AND-OR over the entries and every select flop drives one entry.
+  reg [7:0]         id_pipe;
+  reg [CLIENTS-1:0] id_select;
+  integer           select_index;
 
   always @(posedge clk) begin
-    id_table <= s1_client;
-    id_tail  <= s1_client;
-    id_pipe  <= s1_client;
+    id_pipe <= s1_client;
+    for (select_index = 0; select_index < CLIENTS; select_index = select_index + 1)
+      id_select[select_index] <= (s1_client == select_index[7:0]);
   end
+
+  reg  [6:0] lookup;
+  integer    entry;
+
+  always @* begin
+    lookup = 7'd0;
+    for (entry = 0; entry < CLIENTS; entry = entry + 1)
+      lookup = lookup | ({tail_pending[entry], leave_bus[3*entry +: 3], arrive_bus[3*entry +: 3]} &
+                         {7{id_select[entry]}});
+  end
+
+  // Fill and read pointer follow from the arrival and read counts, which wrap
+  // at 8 as the fill itself would.
+  wire [2:0] fill_lookup = lookup[2:0] - lookup[5:3];
 
   reg  [7:0] s3_client;
   reg  [7:0] s4_client;
   reg  [7:0] s5_client;
   reg  [7:0] s6_client;
   reg        s4_bufread;
-  reg        s5_bufread;
   reg        s4_close;
   reg        s5_close;
   reg        s6_close;
@@ -119,9 +140,9 @@ module client_buf #(
 
   always @(posedge clk) begin
     s3_client      <= id_pipe;
-    s3_fill_lookup <= fill_bus[3*id_table +: 3];
-    s3_rp_lookup   <= rp_bus[2*id_table +: 2];
-    s3_tail        <= tail_pending[id_tail];
+    s3_fill_lookup <= fill_lookup;
+    s3_rp_lookup   <= lookup[4:3];
+    s3_tail        <= lookup[6];
     s3_write_hit   <= r2_go & (r2_client == id_pipe);
     s3_same4       <= (id_pipe == s3_client);
     s3_same5       <= (id_pipe == s4_client) & s4_bufread;
@@ -147,7 +168,7 @@ module client_buf #(
   // A tail is closed only when no block or beat of the client is anywhere
   // between the encapsulator and the banks, and no earlier closing of the
   // client can still be missing from tail_pending.
-  wire closable = s3_tail & empty & !s3_busy_early & !present(s3_client) &
+  wire closable = s3_tail & empty & close_ready & !s3_busy_early & !present(s3_client) &
                   !s3_close_old & !(s3_same4 & s4_close);
 
   assign s3_fill  = fill_eff;
@@ -161,13 +182,11 @@ module client_buf #(
   always @(posedge clk) begin
     if (rst) begin
       s4_bufread <= 1'b0;
-      s5_bufread <= 1'b0;
       s4_close   <= 1'b0;
       s5_close   <= 1'b0;
       s6_close   <= 1'b0;
     end else begin
       s4_bufread <= bufread;
-      s5_bufread <= s4_bufread;
       s4_close   <= s3_close;
       s5_close   <= s4_close;
       s6_close   <= s5_close;
@@ -182,39 +201,45 @@ module client_buf #(
   assign close_client = s4_client;
 
   // ---------------------------------------------------------------------------
-  // Per-client pointers and fill
+  // Per-client arrival and read counts
   // ---------------------------------------------------------------------------
+
+  // Shared decoders, one pair of nibble decodes per count
+  wire [15:0] arrive_high;
+  wire [15:0] arrive_low;
+  wire [15:0] leave_high;
+  wire [15:0] leave_low;
 
   genvar c;
   generate
+    for (c = 0; c < 16; c = c + 1) begin : decode
+      assign arrive_high[c] = r2_go & (r2_client[7:4] == c);
+      assign arrive_low[c]  = (r2_client[3:0] == c);
+      assign leave_high[c]  = s4_bufread & (s4_client[7:4] == c);
+      assign leave_low[c]   = (s4_client[3:0] == c);
+    end
+
     for (c = 0; c < CLIENTS; c = c + 1) begin : client
-      reg  [1:0] wp;
-      reg  [1:0] rp;
-      reg  [2:0] fill;
-      wire       accept = blk_take & (blk_client == c);
-      wire       arrive = r2_go & (r2_client == c);
-      wire       leave  = s4_bufread & (s4_client == c);
+      reg  [2:0] arrive_count;
+      reg  [2:0] read_count;
+      wire       arrive = arrive_high[c/16] & arrive_low[c%16];
+      wire       leave  = leave_high[c/16] & leave_low[c%16];
 
       always @(posedge clk) begin
         if (rst | client_clear) begin
-          wp   <= 2'd0;
-          rp   <= 2'd0;
-          fill <= 3'd0;
+          arrive_count <= 3'd0;
+          read_count   <= 3'd0;
         end else begin
-          if (accept)
-            wp <= wp + 2'd1;
+          if (arrive)
+            arrive_count <= arrive_count + 3'd1;
           if (leave)
-            rp <= rp + 2'd1;
-          if (arrive & !leave)
-            fill <= fill + 3'd1;
-          else if (leave & !arrive)
-            fill <= fill - 3'd1;
+            read_count <= read_count + 3'd1;
         end
       end
 
-      assign wp_bus[2*c +: 2]   = wp;
-      assign rp_bus[2*c +: 2]   = rp;
-      assign fill_bus[3*c +: 3] = fill;
+      assign arrive_bus[3*c +: 3] = arrive_count;
+      assign leave_bus[3*c +: 3]  = read_count;
+      assign bank_bus[2*c +: 2]   = arrive_count[1:0];
     end
   endgenerate
 

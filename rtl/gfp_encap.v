@@ -29,19 +29,17 @@ module gfp_encap #(
 
   input  wire         close_req,
   input  wire [7:0]   close_client,
-  output reg  [127:0] close_data,
+  output wire [127:0] close_data,
+  output reg          close_ready,
 
   input  wire         clear_start,
   output reg          clear_busy
 );
 
-  localparam [127:0] CLEARED     = 128'h0F;
-  localparam [1:0]   SLOT_READY  = 2'd0;
-  localparam [1:0]   SLOT_NEED   = 2'd1;
-  localparam [1:0]   SLOT_LOAD   = 2'd2;
-  localparam [1:0]   SLOT_APPLY  = 2'd3;
+  localparam [127:0] CLEARED = 128'h0F;
+  localparam         ENTRIES = 4;
 
-  integer s;
+  integer e;
   integer i;
 
   // =========================================================================
@@ -72,23 +70,102 @@ module gfp_encap #(
   endfunction
 
   // Last 43 scrambled payload bits of a residue word, skipping the core header
-  function [42:0] history;
+  function [42:0] history_at;
     input [127:0] word;
+    input         since4;
+    input         since5;
     reg [47:0] last;
     begin
-      case (word[3:0])
-        4'd4:    last = {word[87:72], word[39:8]};
-        4'd5:    last = {word[87:80], word[47:8]};
-        default: last = word[55:8];
-      endcase
-      history = last[42:0];
+      if (since4)
+        last = {word[87:72], word[39:8]};
+      else if (since5)
+        last = {word[87:80], word[47:8]};
+      else
+        last = word[55:8];
+      history_at = last[42:0];
     end
   endfunction
 
-  // Closing block and the residue after it. The null frame payload is all
-  // zero, so its scrambled bytes repeat the history with a 43-bit period.
-  // An empty residue gives a block of one 16-byte null frame, which keeps
-  // the stream legal if a request arrives before the tail flag has fallen.
+  function [1:0] since_flags;
+    input [3:0] since;
+    begin
+      since_flags = {since == 4'd4, since == 4'd5};
+    end
+  endfunction
+
+  function [42:0] history;
+    input [127:0] word;
+    begin
+      history = history_at(word, word[3:0] == 4'd4, word[3:0] == 4'd5);
+    end
+  endfunction
+
+  // Last 15 bytes of the stream after a left shift by 1 to 24 bytes
+  function [119:0] residue_window;
+    input [311:0] stream;
+    input [4:0]   amount;
+    reg   [247:0] step16;
+    reg   [183:0] step8;
+    reg   [151:0] step4;
+    reg   [135:0] step2;
+    begin
+      step16 = amount[4] ? {stream[183:0], 64'd0} : stream[311:64];
+      step8  = amount[3] ? step16[183:0] : step16[247:64];
+      step4  = amount[2] ? step8[151:0] : step8[183:32];
+      step2  = amount[1] ? step4[135:0] : step4[151:16];
+      residue_window = amount[0] ? step2[127:8] : step2[135:16];
+    end
+  endfunction
+
+  // First 32 pending bytes of the stream, which start at byte 15 - R
+  function [255:0] block_window;
+    input [311:0] stream;
+    input [3:0]   remain;
+    reg   [311:0] step8;
+    reg   [279:0] step4;
+    reg   [263:0] step2;
+    begin
+      step8 = remain[3] ? stream : {stream[247:0], 64'd0};
+      step4 = remain[2] ? step8[311:32] : step8[279:0];
+      step2 = remain[1] ? step4[279:16] : step4[263:0];
+      block_window = remain[0] ? step2[263:8] : step2[255:0];
+    end
+  endfunction
+
+  // Closing block, the R residue bytes followed by the null frame
+  function [127:0] close_window;
+    input [247:0] stream;
+    input [3:0]   remain;
+    reg   [183:0] step8;
+    reg   [151:0] step4;
+    reg   [135:0] step2;
+    begin
+      step8 = remain[3] ? stream[247:64] : stream[183:0];
+      step4 = remain[2] ? step8[183:32] : step8[151:0];
+      step2 = remain[1] ? step4[151:16] : step4[135:0];
+      close_window = remain[0] ? step2[135:8] : step2[127:0];
+    end
+  endfunction
+
+  // Residue after the null frame, bytes F to F + 14 for F = 8 to 16
+  function [119:0] close_residue;
+    input [247:0] stream;
+    input [3:0]   extra;
+    reg   [175:0] step8;
+    reg   [143:0] step4;
+    reg   [127:0] step2;
+    begin
+      step8 = extra[3] ? {stream[119:0], 56'd0} : stream[183:8];
+      step4 = extra[2] ? step8[143:0] : step8[175:32];
+      step2 = extra[1] ? step4[127:0] : step4[143:16];
+      close_residue = extra[0] ? step2[119:0] : step2[127:8];
+    end
+  endfunction
+
+  // One closing step: the block of the R residue bytes and a null frame, and
+  // the residue after it. The null frame payload is all zero, so its
+  // scrambled bytes repeat the history with a 43-bit period. An empty residue
+  // gives a block of one 16-byte null frame, which keeps the stream legal.
   function [255:0] close_step;
     input [127:0] word;
     reg [3:0]   remain;
@@ -97,8 +174,6 @@ module gfp_encap #(
     reg [42:0]  hist;
     reg [127:0] null_frame;
     reg [247:0] stream;
-    reg [247:0] block_shift;
-    reg [247:0] tail_shift;
     reg [4:0]   left;
     reg [4:0]   count;
     begin
@@ -108,87 +183,73 @@ module gfp_encap #(
       hist        = history(word);
       null_frame  = {core_header({11'd0, frame} - 16'd4), hist, hist, hist[42:33]};
       stream      = {word[127:8], null_frame};
-      block_shift = stream << (8 * (15 - remain));
-      tail_shift  = stream << (8 * frame);
       left        = frame - room;
       count       = frame - 5'd4;
-      close_step  = {block_shift[247:120], tail_shift[247:128], left[3:0], count[3:0]};
+      close_step  = {close_window(stream, remain), close_residue(stream, frame[3:0] - 4'd8), left[3:0], count[3:0]};
     end
   endfunction
-
-  function [127:0] apply_close;
-    input [127:0] word;
-    reg [255:0] step;
-    begin
-      step        = close_step(word);
-      apply_close = step[127:0];
-    end
-  endfunction
-
-  // =========================================================================
-  // Residue table port
-  // =========================================================================
-
-  reg          ram_ce;
-  reg          ram_we;
-  reg  [7:0]   ram_addr;
-  reg  [127:0] ram_wdata;
-  wire [127:0] ram_rdata;
-
-  ram_sp_256x128 u_residue (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
-  );
 
   // =========================================================================
   // State
   // =========================================================================
 
-  // working residue slots
-  reg          slot_valid [0:2];
-  reg  [7:0]   slot_client [0:2];
-  reg  [127:0] slot_word [0:2];
-  reg          slot_dirty [0:2];
-  reg  [1:0]   slot_state [0:2];
-  reg  [1:0]   slot_pend [0:2];
-
-  // closes not yet folded into the stored residue
-  reg  [511:0] close_count;
+  // head skid
+  reg  [1:0]   h_count;
+  reg          h_rd;
+  reg          h_wr;
+  reg  [155:0] h_beat [0:1];
+  reg          h_new [0:1];
+  reg          last_valid;
+  reg  [7:0]   last_client;
 
   // stage A
   reg          a_valid;
-  reg  [1:0]   a_slot;
+  reg          a_new;
+  reg          a_loading;
   reg  [7:0]   a_client;
   reg  [127:0] a_data;
   reg          a_sop;
   reg          a_eop;
   reg  [3:0]   a_empty;
-  reg  [13:0]  a_length;
+  reg  [15:0]  a_pli;
+  reg  [127:0] a_word;
 
   // stage C
   reg          c_valid;
-  reg  [1:0]   c_slot;
+  reg          c_new;
   reg  [7:0]   c_client;
   reg          c_sop;
   reg          c_eop;
   reg  [4:0]   c_bytes;
   reg  [4:0]   c_added;
+  reg  [4:0]   c_two_at;
   reg  [159:0] c_payload;
   reg  [31:0]  c_header;
+  reg  [127:0] c_base;
+  reg          c_base4;
+  reg          c_base5;
 
-  // stage D
-  reg          d_valid;
-  reg          d_half;
-  reg  [7:0]   d_client;
-  reg  [311:0] d_stream;
-  reg  [3:0]   d_remain;
-  reg  [1:0]   d_blocks;
-  reg  [1:0]   d_return;
-  reg          d_tail;
+  // working residue of the last merged client
+  reg          m_valid;
+  reg  [7:0]   m_client;
+  reg  [127:0] m_word;
+  reg          m_since4;
+  reg          m_since5;
+
+  // write-back queue
+  reg          w_valid [0:ENTRIES-1];
+  reg  [7:0]   w_client [0:ENTRIES-1];
+  reg  [127:0] w_word [0:ENTRIES-1];
+
+  // closing pipeline
+  reg          k1_valid;
+  reg          k2_valid;
+  reg          k2_alloc;
+  reg  [7:0]   k2_client;
+  reg  [127:0] k2_word;
+
+  // residue read in flight
+  reg  [7:0]   read_client;
 
   // block queue
   reg  [1:0]   out_count;
@@ -207,110 +268,173 @@ module gfp_encap #(
   reg  [7:0]   ret_client_q [0:1];
   reg  [1:0]   ret_count_q [0:1];
 
-  // closing request
-  reg          close_q;
-  reg  [7:0]   close_client_q;
+  // tail flag update from a retired beat
+  reg          retire_valid;
+  reg  [7:0]   retire_client_q;
+  reg          retire_tail;
 
   // clearing
   reg  [7:0]   clear_addr;
 
   // =========================================================================
-  // FIFO head and slot lookup
+  // FIFO head into the skid
   // =========================================================================
 
-  wire [127:0] head_data   = fifo_data[127:0];
-  wire         head_sop    = fifo_data[128];
-  wire         head_eop    = fifo_data[129];
-  wire [3:0]   head_empty  = fifo_data[133:130];
-  wire [7:0]   head_client = fifo_data[141:134];
-  wire [13:0]  head_length = fifo_data[155:142];
+  wire [7:0] head_client = fifo_data[141:134];
+  wire       head_new    = ~last_valid | (head_client != last_client);
+  wire       pop         = fifo_valid & ~h_count[1] & ~clear_busy & ~clear_start;
 
-  reg  [2:0]   slot_hit;
-  reg  [2:0]   slot_free;
-  reg  [2:0]   slot_busy;
-  reg  [2:0]   slot_locked;
-  reg  [1:0]   hit_index;
-  reg  [1:0]   free_index;
-  reg          need_read;
-  reg  [1:0]   need_index;
-  reg          wb_pick;
+  assign fifo_pop = pop;
+
+  wire         h0_valid  = h_count[0];
+  wire [155:0] h0_beat   = h_beat[h_rd];
+  wire         h0_new    = h_new[h_rd];
+  wire [7:0]   h0_client = h0_beat[141:134];
+  wire [7:0]   h1_client = h_beat[~h_rd][141:134];
+
+  // =========================================================================
+  // Residue port
+  // =========================================================================
+
+  wire         close_now = close_req & ~clear_busy;
+
+  reg  [ENTRIES-1:0] w_valid_bus;
   reg  [1:0]   wb_index;
+  reg  [1:0]   evict_index;
+  reg  [1:0]   close_index;
+  reg  [2:0]   w_count;
 
   always @* begin
-    for (s = 0; s < 3; s = s + 1) begin
-      slot_busy[s]   = (a_valid & (a_slot == s)) | (c_valid & (c_slot == s));
-      slot_locked[s] = close_q & (close_client_q == slot_client[s]);
-      slot_hit[s]    = slot_valid[s] & (slot_client[s] == head_client);
-      slot_free[s]   = ~slot_valid[s] | ((slot_state[s] == SLOT_READY) & ~slot_dirty[s] & ~slot_busy[s] & ~slot_locked[s]);
-    end
-
-    hit_index = slot_hit[0] ? 2'd0 : slot_hit[1] ? 2'd1 : 2'd2;
-    free_index = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 : 2'd2;
-
-    need_read = 1'b0;
-    need_index = 2'd0;
-    wb_pick = 1'b0;
     wb_index = 2'd0;
-    for (s = 2; s >= 0; s = s - 1) begin
-      if (slot_valid[s] & (slot_state[s] == SLOT_NEED)) begin
-        need_read = 1'b1;
-        need_index = s;
-      end
-      if (slot_valid[s] & (slot_state[s] == SLOT_READY) & slot_dirty[s] & ~slot_busy[s]) begin
-        wb_pick = 1'b1;
-        wb_index = s;
-      end
+    evict_index = 2'd0;
+    close_index = 2'd0;
+    w_count = 3'd0;
+    for (e = ENTRIES - 1; e >= 0; e = e - 1) begin
+      w_valid_bus[e] = w_valid[e];
+      w_count = w_count + {2'b00, w_valid[e]};
+      if (w_valid[e])
+        wb_index = e;
+      if (~w_valid[e])
+        evict_index = e;
+    end
+    for (e = 0; e < ENTRIES; e = e + 1)
+      if (~w_valid[e])
+        close_index = e;
+  end
+
+  // Write-backs yield to the head beat's read unless the queue is filling.
+  wire       h0_want   = h0_valid & h0_new;
+  wire       wb_any    = |w_valid_bus;
+  wire       wb_first  = w_count[2] | w_count[1];
+  wire       wb_grant  = ~clear_busy & ~close_now & wb_any & (wb_first | ~h0_want);
+  wire       h0_grant  = ~clear_busy & ~close_now & ~wb_grant;
+
+  reg          ram_ce;
+  reg          ram_we;
+  reg  [7:0]   ram_addr;
+  reg  [127:0] ram_wdata;
+  wire [127:0] ram_rdata;
+
+  always @* begin
+    ram_ce    = clear_busy | close_now | wb_any | h0_want;
+    ram_we    = clear_busy | wb_grant;
+    ram_wdata = clear_busy ? CLEARED : w_word[wb_index];
+    if (clear_busy)
+      ram_addr = clear_addr;
+    else if (close_now)
+      ram_addr = close_client;
+    else if (wb_grant)
+      ram_addr = w_client[wb_index];
+    else
+      ram_addr = h0_client;
+  end
+
+  ram_sp_256x128 u_residue (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // =========================================================================
+  // Closing step and read bypass
+  // =========================================================================
+
+  wire [255:0] k2_step     = close_step(k2_word);
+  wire [127:0] k2_residue  = k2_step[127:0];
+
+  assign close_data = k2_step[255:128];
+
+  // Newest copy first: a closing step still landing, the working residue,
+  // then the write-back queue. A client is in at most one queue entry.
+  wire               read_k2 = k2_valid & (k2_client == read_client);
+  wire               read_m  = m_valid & (m_client == read_client);
+  reg  [ENTRIES-1:0] read_w;
+  reg  [127:0]       read_w_word;
+  reg  [1:0]         read_w_since;
+
+  always @* begin
+    read_w_word = 128'd0;
+    read_w_since = 2'd0;
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      read_w[e] = w_valid[e] & (w_client[e] == read_client);
+      read_w_word = read_w_word | (w_word[e] & {128{read_w[e]}});
+      read_w_since = read_w_since | (since_flags(w_word[e][3:0]) & {2{read_w[e]}});
     end
   end
+
+  wire         read_miss  = ~read_k2 & ~read_m & ~(|read_w);
+  wire         read_use_m = read_m & ~read_k2;
+  wire         read_use_w = (|read_w) & ~read_k2 & ~read_m;
+  wire [127:0] read_word  = (k2_residue & {128{read_k2}}) | (m_word & {128{read_use_m}}) |
+                            (read_w_word & {128{read_use_w}}) | (ram_rdata & {128{read_miss}});
+  wire [1:0]   read_since = (since_flags(k2_residue[3:0]) & {2{read_k2}}) |
+                            ({m_since4, m_since5} & {2{read_use_m}}) |
+                            (read_w_since & {2{read_use_w}}) |
+                            (since_flags(ram_rdata[3:0]) & {2{read_miss}});
+
+  // landing place of the closing step
+  wire               k2_in_m = m_valid & (m_client == k2_client);
+  reg  [ENTRIES-1:0] k2_in_w;
+
+  always @* begin
+    for (e = 0; e < ENTRIES; e = e + 1)
+      k2_in_w[e] = w_valid[e] & (w_client[e] == k2_client);
+  end
+
+  wire k2_land_m   = k2_valid & k2_in_m;
+  wire k2_land_new = k2_valid & ~k2_in_m & ~(|k2_in_w);
 
   // =========================================================================
   // Pipeline control
   // =========================================================================
 
-  wire       out_room = (out_count != 2'd2);
-  wire       ret_room = (ret_fill != 2'd2);
+  // Queue entries in use or promised to closing steps, as thresholds
+  wire [2:0] promised   = {2'b00, close_ready} + {2'b00, close_req} + {2'b00, k1_valid} + {2'b00, k2_valid & k2_alloc};
+  wire       used_le1   = (w_count <= 3'd1);
+  wire       used_le2   = (w_count <= 3'd2);
+  wire       used_le3   = (w_count <= 3'd3);
+  wire       total_le2  = (w_count == 3'd0) & (promised <= 3'd2) | used_le1 & (promised <= 3'd1) | used_le2 & (promised == 3'd0);
+  wire       total_le3  = (w_count == 3'd0) & (promised <= 3'd3) | used_le1 & (promised <= 3'd2) |
+                          used_le2 & (promised <= 3'd1) | used_le3 & (promised == 3'd0);
+  wire       evict_ok   = total_le3;
 
-  wire       d_fire = d_valid & out_room & (d_half | (d_return == 2'd0) | ret_room);
-  wire       d_done = d_fire & (d_half | (d_blocks != 2'd2));
-  wire       d_take = ~d_valid | d_done;
+  wire [3:0] c_remain  = c_new ? c_base[7:4] : m_word[7:4];
+  wire       out_room  = (out_count == 2'd0) | ((out_count == 2'd1) & ~(c_sop & ({1'b0, c_remain} >= c_two_at)));
+  wire       ret_room  = (ret_fill != 2'd2);
+  wire       evict     = c_new & m_valid;
+  wire       c_fire    = c_valid & out_room & ret_room & (~evict | evict_ok);
+  wire       c_take    = ~c_valid | c_fire;
 
-  wire       c_hold = close_q & (close_client_q == c_client);
-  wire       c_fire = c_valid & ~c_hold & d_take;
-  wire       c_take = ~c_valid | c_fire;
+  wire       a_hold    = (close_now & (close_client == a_client)) |
+                         (k1_valid & (read_client == a_client)) |
+                         (k2_valid & (k2_client == a_client));
+  wire       a_fire    = a_valid & ~a_hold & c_take;
+  wire       a_take    = ~a_valid | a_fire;
 
-  wire [7:0] a_slot_client = slot_client[a_slot];
-  wire [1:0] a_slot_state  = slot_state[a_slot];
-  wire [1:0] a_slot_pend   = close_count[2 * a_slot_client +: 2];
-  wire       a_slot_ok     = (a_slot_state == SLOT_READY) | ((a_slot_state == SLOT_LOAD) & (a_slot_pend == 2'd0));
-  wire       a_fire        = a_valid & a_slot_ok & c_take;
-  wire       a_take        = ~a_valid | a_fire;
-
-  wire       close_now   = close_req & ~clear_busy;
-  wire       head_ok     = (|slot_hit) | (|slot_free);
-  wire       pop         = fifo_valid & ~clear_busy & ~clear_start & a_take & head_ok;
-  wire       pop_alloc   = pop & ~(|slot_hit);
-  wire       alloc_read  = pop_alloc & ~close_now & ~need_read;
-  wire       slot_read   = ~close_now & ~clear_busy & need_read;
-  wire       slot_write  = ~close_now & ~clear_busy & ~need_read & ~alloc_read & wb_pick;
-  wire [1:0] pop_slot    = (|slot_hit) ? hit_index : free_index;
-
-  assign fifo_pop = pop;
-
-  always @* begin
-    ram_ce    = close_now | clear_busy | slot_read | alloc_read | slot_write;
-    ram_we    = clear_busy | slot_write;
-    ram_wdata = clear_busy ? CLEARED : slot_word[wb_index];
-    if (clear_busy)
-      ram_addr = clear_addr;
-    else if (close_now)
-      ram_addr = close_client;
-    else if (slot_read)
-      ram_addr = slot_client[need_index];
-    else if (alloc_read)
-      ram_addr = head_client;
-    else
-      ram_addr = slot_client[wb_index];
-  end
+  wire       h_move    = h0_valid & a_take & (~h0_new | h0_grant);
 
   // =========================================================================
   // Stage A: header and scrambler terms that need no history
@@ -320,62 +444,38 @@ module gfp_encap #(
   wire [4:0]   a_added    = a_bytes + (a_sop ? 5'd8 : 5'd0);
   wire [159:0] a_plain    = a_sop ? {32'h0001_1021, a_data} : {a_data, 32'h0};
   wire [159:0] a_payload  = a_plain ^ (a_plain >> 43) ^ (a_plain >> 86) ^ (a_plain >> 129);
-  wire [31:0]  a_header   = core_header({2'b00, a_length} + 16'd4);
+  wire [31:0]  a_header   = core_header(a_pli);
 
   // =========================================================================
   // Stage C: merge one beat into the client's residue
   // =========================================================================
 
-  wire [127:0] c_word      = slot_word[c_slot];
-  wire [3:0]   c_remain    = c_word[7:4];
+  wire [127:0] a_base      = a_loading ? read_word : a_word;
+  wire [127:0] c_word      = c_new ? c_base : m_word;
   wire [3:0]   c_since     = c_word[3:0];
-  wire [42:0]  c_hist      = history(c_word);
+  wire [42:0]  c_hist      = c_new ? history_at(c_base, c_base4, c_base5) : history_at(m_word, m_since4, m_since5);
   wire [159:0] c_hist_run  = {c_hist, c_hist, c_hist, c_hist[42:12]};
   wire [159:0] c_scrambled = c_payload ^ c_hist_run;
-  wire [191:0] c_new       = c_sop ? {c_header, c_scrambled} : {c_scrambled[159:32], 64'h0};
-  wire [311:0] c_stream    = {c_word[127:8], c_new};
-  wire [311:0] c_shifted   = c_stream << (8 * c_added);
+  wire [191:0] c_new_bytes = c_sop ? {c_header, c_scrambled} : {c_scrambled[159:32], 64'h0};
+  wire [311:0] c_stream    = {c_word[127:8], c_new_bytes};
   wire [5:0]   c_total     = {2'b00, c_remain} + {1'b0, c_added};
   wire [5:0]   c_age_sum   = c_sop ? ({1'b0, c_bytes} + 6'd4) : ({2'b00, c_since} + {1'b0, c_bytes});
   wire [3:0]   c_age       = (c_age_sum > 6'd15) ? 4'd15 : c_age_sum[3:0];
-  wire [127:0] c_next      = {c_shifted[311:192], c_total[3:0], c_age};
+  wire [127:0] c_next      = {residue_window(c_stream, c_added), c_total[3:0], c_age};
   wire [1:0]   c_spent     = c_sop ? 2'd2 : 2'd1;
+  wire [1:0]   c_blocks    = c_total[5:4];
+  wire [1:0]   c_return    = c_spent - c_blocks;
+  wire [255:0] c_cut       = block_window(c_stream, c_remain);
+  wire [127:0] c_block0    = c_cut[255:128];
+  wire [127:0] c_block1    = c_cut[127:0];
+  wire         c_tail      = c_eop & (c_total[3:0] != 4'd0);
 
-  // =========================================================================
-  // Stage D: cut blocks out of the merged stream
-  // =========================================================================
-
-  wire [311:0] d_first_shift  = d_stream << (8 * (5'd15 - {1'b0, d_remain}));
-  wire [311:0] d_second_shift = d_stream << (8 * (6'd31 - {2'b00, d_remain}));
-  wire [127:0] d_block        = d_half ? d_second_shift[311:184] : d_first_shift[311:184];
-  wire         d_last         = d_half | (d_blocks != 2'd2);
-
-  // =========================================================================
-  // Closing path
-  // =========================================================================
-
-  reg  [2:0]   close_match;
-  reg  [1:0]   close_index;
-  reg          close_slot;
+  reg  [ENTRIES-1:0] c_stale;
 
   always @* begin
-    close_slot = 1'b0;
-    close_index = 2'd0;
-    for (s = 2; s >= 0; s = s - 1) begin
-      close_match[s] = slot_valid[s] & (slot_client[s] == close_client_q) & ((slot_state[s] == SLOT_READY) | (slot_state[s] == SLOT_APPLY));
-      if (close_match[s]) begin
-        close_slot = 1'b1;
-        close_index = s;
-      end
-    end
+    for (e = 0; e < ENTRIES; e = e + 1)
+      c_stale[e] = w_valid[e] & (w_client[e] == c_client);
   end
-
-  wire [1:0]   close_table_pend = close_count[2 * close_client_q +: 2];
-  wire [1:0]   close_slot_pend  = (slot_state[close_index] == SLOT_APPLY) ? slot_pend[close_index] : 2'd0;
-  wire [1:0]   close_pend       = close_slot ? close_slot_pend : close_table_pend;
-  wire [127:0] close_base       = close_slot ? slot_word[close_index] : ram_rdata;
-  wire [127:0] close_word       = (close_pend != 2'd0) ? apply_close(close_base) : close_base;
-  wire [255:0] close_result     = close_step(close_word);
 
   // =========================================================================
   // Block and credit queues
@@ -383,6 +483,7 @@ module gfp_encap #(
 
   wire out_head_block = out_has_block[out_rd];
   wire out_pop        = (out_count != 2'd0) & (~out_head_block | blk_ready);
+  wire out_two        = c_fire & (c_blocks == 2'd2);
 
   assign blk_valid  = (out_count != 2'd0) & out_head_block;
   assign blk_client = out_client[out_rd];
@@ -393,10 +494,10 @@ module gfp_encap #(
   assign ret_count  = ret_count_q[ret_rd];
 
   wire ret_pop  = ret_valid & ret_ready;
-  wire ret_push = d_fire & ~d_half & (d_return != 2'd0);
+  wire ret_push = c_fire & (c_return != 2'd0);
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst | clear_start) begin
       out_count <= 2'd0;
       out_rd <= 1'b0;
       out_wr <= 1'b0;
@@ -404,207 +505,219 @@ module gfp_encap #(
       ret_rd <= 1'b0;
       ret_wr <= 1'b0;
     end else begin
-      if (d_fire) begin
-        out_has_block[out_wr] <= (d_blocks != 2'd0);
-        out_client[out_wr] <= d_client;
-        out_data[out_wr] <= d_block;
-        out_token[out_wr] <= d_last;
-        out_tail[out_wr] <= d_tail;
-        out_wr <= ~out_wr;
-      end
       if (out_pop)
         out_rd <= ~out_rd;
-      out_count <= out_count + {1'b0, d_fire} - {1'b0, out_pop};
+      if (c_fire)
+        out_wr <= out_two ? out_wr : ~out_wr;
+      out_count <= out_count + {1'b0, c_fire} + {1'b0, out_two} - {1'b0, out_pop};
 
-      if (ret_push) begin
-        ret_client_q[ret_wr] <= d_client;
-        ret_count_q[ret_wr] <= d_return;
+      if (ret_push)
         ret_wr <= ~ret_wr;
-      end
       if (ret_pop)
         ret_rd <= ~ret_rd;
       ret_fill <= ret_fill + {1'b0, ret_push} - {1'b0, ret_pop};
     end
   end
 
+  always @(posedge clk) begin
+    if (c_fire) begin
+      out_has_block[out_wr] <= (c_blocks != 2'd0);
+      out_client[out_wr] <= c_client;
+      out_data[out_wr] <= c_block0;
+      out_token[out_wr] <= ~out_two;
+      out_tail[out_wr] <= c_tail;
+    end
+    if (out_two) begin
+      out_has_block[~out_wr] <= 1'b1;
+      out_client[~out_wr] <= c_client;
+      out_data[~out_wr] <= c_block1;
+      out_token[~out_wr] <= 1'b1;
+      out_tail[~out_wr] <= c_tail;
+    end
+
+    if (ret_push) begin
+      ret_client_q[ret_wr] <= c_client;
+      ret_count_q[ret_wr] <= c_return;
+    end
+  end
+
   // =========================================================================
-  // Pipeline registers
+  // Skid and pipeline registers
   // =========================================================================
 
   always @(posedge clk) begin
     if (rst | clear_start) begin
+      h_count <= 2'd0;
+      h_rd <= 1'b0;
+      h_wr <= 1'b0;
+      last_valid <= 1'b0;
       a_valid <= 1'b0;
+      a_loading <= 1'b0;
       c_valid <= 1'b0;
-      d_valid <= 1'b0;
-      d_half <= 1'b0;
     end else begin
+      h_count[0] <= h_move ? (h_count[1] | pop) : (h_count[0] | pop);
+      h_count[1] <= h_move ? (h_count[1] & pop) : (h_count[1] | (h_count[0] & pop));
+      if (pop)
+        h_wr <= ~h_wr;
+      if (h_move)
+        h_rd <= ~h_rd;
+      if (pop)
+        last_valid <= 1'b1;
       if (a_take)
-        a_valid <= pop;
+        a_valid <= h_move;
+      a_loading <= h_move & h0_new;
       if (c_take)
         c_valid <= a_fire;
-      if (d_take)
-        d_valid <= c_fire;
-      if (d_fire)
-        d_half <= ~d_done;
     end
   end
 
   always @(posedge clk) begin
+    if (pop)
+      last_client <= head_client;
+
     if (pop) begin
-      a_slot <= pop_slot;
-      a_client <= head_client;
-      a_data <= head_data;
-      a_sop <= head_sop;
-      a_eop <= head_eop;
-      a_empty <= head_empty;
-      a_length <= head_length;
+      h_beat[h_wr] <= fifo_data;
+      h_new[h_wr] <= head_new;
     end
 
+    if (h_move) begin
+      a_new <= h0_new;
+      a_client <= h0_client;
+      a_data <= h0_beat[127:0];
+      a_sop <= h0_beat[128];
+      a_eop <= h0_beat[129];
+      a_empty <= h0_beat[133:130];
+      a_pli <= {2'b00, h0_beat[155:142]} + 16'd4;
+    end
+
+    if (a_loading)
+      a_word <= read_word;
+    else if (k2_valid & (k2_client == a_client))
+      a_word <= k2_residue;
+
     if (a_fire) begin
-      c_slot <= a_slot;
+      c_new <= a_new;
       c_client <= a_client;
       c_sop <= a_sop;
       c_eop <= a_eop;
       c_bytes <= a_bytes;
       c_added <= a_added;
+      c_two_at <= 5'd0 - a_added;
       c_payload <= a_payload;
       c_header <= a_header;
+      c_base <= a_base;
+      {c_base4, c_base5} <= a_loading ? read_since : since_flags(a_word[3:0]);
+    end
+  end
+
+  // =========================================================================
+  // Working residue, write-back queue and closing pipeline
+  // =========================================================================
+
+  wire [127:0] evict_word = k2_land_m ? k2_residue : m_word;
+  wire         wb_keep    = (k1_valid & read_w[wb_index]) | (k2_valid & k2_in_w[wb_index]);
+  wire         wb_free    = wb_grant & ~wb_keep;
+
+  always @(posedge clk) begin
+    read_client <= ram_addr;
+    k2_client <= read_client;
+    if (k1_valid) begin
+      k2_word <= read_word;
+      k2_alloc <= read_miss;
     end
 
     if (c_fire) begin
-      d_client <= c_client;
-      d_stream <= c_stream;
-      d_remain <= c_remain;
-      d_blocks <= c_total[5:4];
-      d_return <= c_spent - c_total[5:4];
-      d_tail <= c_eop & (c_total[3:0] != 4'd0);
+      m_client <= c_client;
+      m_word <= c_next;
+      m_since4 <= (c_age == 4'd4);
+      m_since5 <= (c_age == 4'd5);
+    end else if (k2_land_m) begin
+      m_word <= k2_residue;
+      m_since4 <= (k2_residue[3:0] == 4'd4);
+      m_since5 <= (k2_residue[3:0] == 4'd5);
+    end
+
+    for (e = 0; e < ENTRIES; e = e + 1) begin
+      if (c_fire & evict & (evict_index == e)) begin
+        w_client[e] <= m_client;
+        w_word[e] <= evict_word;
+      end else if ((k2_valid & k2_in_w[e]) | (k2_land_new & (close_index == e))) begin
+        w_client[e] <= k2_client;
+        w_word[e] <= k2_residue;
+      end
     end
   end
-
-  // =========================================================================
-  // Residue slots
-  // =========================================================================
-
-  reg load_pending;
-  reg [1:0] load_index;
 
   always @(posedge clk) begin
     if (rst | clear_start) begin
-      load_pending <= 1'b0;
-      for (s = 0; s < 3; s = s + 1) begin
-        slot_valid[s] <= 1'b0;
-        slot_dirty[s] <= 1'b0;
-        slot_state[s] <= SLOT_READY;
-      end
+      m_valid <= 1'b0;
+      k1_valid <= 1'b0;
+      k2_valid <= 1'b0;
+      close_ready <= 1'b0;
+      for (e = 0; e < ENTRIES; e = e + 1)
+        w_valid[e] <= 1'b0;
     end else begin
-      load_pending <= slot_read | alloc_read;
-      load_index <= slot_read ? need_index : pop_slot;
+      k1_valid <= close_now;
+      k2_valid <= k1_valid;
+      close_ready <= ~clear_busy & (wb_free ? (~(c_fire & evict) | total_le3) : (c_fire & evict) ? total_le2 : total_le3);
+      if (c_fire)
+        m_valid <= 1'b1;
 
-      // write-back done
-      if (slot_write)
-        slot_dirty[wb_index] <= 1'b0;
-
-      // read issued
-      if (slot_read)
-        slot_state[need_index] <= SLOT_LOAD;
-
-      // read data, then fold in any closes made while the entry was in the table
-      if (load_pending) begin
-        slot_word[load_index] <= ram_rdata;
-        slot_pend[load_index] <= close_count[2 * slot_client[load_index] +: 2];
-        if (close_count[2 * slot_client[load_index] +: 2] == 2'd0)
-          slot_state[load_index] <= SLOT_READY;
-        else
-          slot_state[load_index] <= SLOT_APPLY;
-      end
-
-      for (s = 0; s < 3; s = s + 1) begin
-        if ((slot_state[s] == SLOT_APPLY) & ~(close_q & close_slot & (close_index == s))) begin
-          if (slot_pend[s] == 2'd2)
-            slot_word[s] <= apply_close(apply_close(slot_word[s]));
-          else
-            slot_word[s] <= apply_close(slot_word[s]);
-          slot_state[s] <= SLOT_READY;
-          slot_dirty[s] <= 1'b1;
-        end
-      end
-
-      // new client taken from the FIFO head
-      if (pop_alloc) begin
-        slot_valid[free_index] <= 1'b1;
-        slot_client[free_index] <= head_client;
-        slot_dirty[free_index] <= 1'b0;
-        slot_state[free_index] <= alloc_read ? SLOT_LOAD : SLOT_NEED;
-      end
-
-      // beat merged
-      if (c_fire) begin
-        slot_word[c_slot] <= c_next;
-        slot_dirty[c_slot] <= 1'b1;
-      end
-
-      // closing block taken from a slot
-      if (close_q & close_slot) begin
-        slot_word[close_index] <= close_result[127:0];
-        slot_state[close_index] <= SLOT_READY;
-        slot_dirty[close_index] <= 1'b1;
+      for (e = 0; e < ENTRIES; e = e + 1) begin
+        // a write-back frees its entry unless a closing step lands there
+        if (wb_grant & (wb_index == e) & ~(k1_valid & read_w[e]) & ~(k2_valid & k2_in_w[e]))
+          w_valid[e] <= 1'b0;
+        if (c_fire & c_new & c_stale[e])
+          w_valid[e] <= 1'b0;
+        if (c_fire & evict & (evict_index == e))
+          w_valid[e] <= 1'b1;
+        if (k2_land_new & (close_index == e))
+          w_valid[e] <= 1'b1;
       end
     end
   end
 
   // =========================================================================
-  // Closing requests, pending closes and tails
+  // Tail flags
   // =========================================================================
 
   // A tail is flagged only at a frame end, so that no null frame lands
   // inside a packet; later beats of the same client keep the flag clear.
   wire [7:0] retire_client = out_client[out_rd];
-  wire [7:0] behind_client = out_client[~out_rd];
-  wire       behind_valid  = (out_count == 2'd2);
-
-  wire retire_later = (a_valid & (a_client == retire_client)) |
-                      (c_valid & (c_client == retire_client)) |
-                      (d_valid & (d_client == retire_client)) |
-                      (behind_valid & (behind_client == retire_client)) |
-                      (pop & (head_client == retire_client));
-
-  wire close_later  = (a_valid & (a_client == close_client_q)) |
-                      (c_valid & (c_client == close_client_q)) |
-                      (d_valid & (d_client == close_client_q)) |
-                      ((out_count != 2'd0) & (retire_client == close_client_q)) |
-                      (behind_valid & (behind_client == close_client_q)) |
-                      (pop & (head_client == close_client_q));
-
+  wire       retire_later  = (pop & (head_client == retire_client)) |
+                             (h0_valid & (h0_client == retire_client)) |
+                             (h_count[1] & (h1_client == retire_client)) |
+                             (a_valid & (a_client == retire_client)) |
+                             (c_valid & (c_client == retire_client)) |
+                             ((out_count == 2'd2) & (out_client[~out_rd] == retire_client));
   wire       retire        = out_pop & out_token[out_rd] & ~retire_later;
-  wire       close_tail    = close_q & ~close_later;
 
-  always @(posedge clk) begin
-    close_q <= close_now;
-    close_client_q <= close_client;
-
-    if (close_q)
-      close_data <= close_result[255:128];
-  end
+  wire       k2_later      = (h0_valid & (h0_client == k2_client)) |
+                             (h_count[1] & (h1_client == k2_client)) |
+                             (a_valid & (a_client == k2_client)) |
+                             (c_valid & (c_client == k2_client)) |
+                             (close_now & (close_client == k2_client)) |
+                             (k1_valid & (read_client == k2_client));
+  wire       k2_tail       = k2_valid & ~k2_later;
+  wire       k2_tail_value = (k2_residue[7:4] != 4'd0);
 
   always @(posedge clk) begin
     if (rst | clear_start) begin
-      close_count <= 512'd0;
+      retire_valid <= 1'b0;
       tail_pending <= 256'd0;
     end else begin
+      retire_valid <= retire;
       for (i = 0; i < CLIENTS; i = i + 1) begin
-        if (load_pending & (slot_client[load_index] == i))
-          close_count[2 * i +: 2] <= 2'd0;
-        if (close_q & ~close_slot & (close_client_q == i))
-          close_count[2 * i +: 2] <= close_count[2 * i +: 2] + 2'd1;
-
-        if (retire & (retire_client == i))
-          tail_pending[i] <= out_tail[out_rd];
-        if (close_tail & (close_client_q == i))
-          tail_pending[i] <= (close_result[7:4] != 4'd0);
+        if (retire_valid & (retire_client_q == i))
+          tail_pending[i] <= retire_tail;
+        if (k2_tail & (k2_client == i))
+          tail_pending[i] <= k2_tail_value;
         if ((pop & (head_client == i)) | (close_now & (close_client == i)))
           tail_pending[i] <= 1'b0;
       end
     end
+    retire_client_q <= retire_client;
+    retire_tail <= out_tail[out_rd];
   end
 
   // =========================================================================
@@ -625,8 +738,8 @@ module gfp_encap #(
     end
   end
 
-  assign busy_valid   = {c_valid, a_valid};
-  assign busy_client0 = a_client;
-  assign busy_client1 = c_client;
+  assign busy_valid   = {a_valid, h0_valid};
+  assign busy_client0 = h0_client;
+  assign busy_client1 = a_client;
 
 endmodule

@@ -101,17 +101,16 @@ module just_eng #(
   // S2 table lookups
   // ---------------------------------------------------------------------------
 
-  // One client ID copy per table region, kept apart to split the fan-out.
-  (* keep *) reg [7:0] id_acc_low;
-  (* keep *) reg [7:0] id_acc_high;
-  (* keep *) reg [7:0] id_count;
-  (* keep *) reg [7:0] id_state;
+  // The client ID is decoded before its S2 register, so each lookup is a
+  // plain AND-OR over the entries and every select flop drives one entry.
+  reg  [7:0]         id_state;
+  reg  [CLIENTS-1:0] id_select;
+  integer            select_index;
 
   always @(posedge clk) begin
-    id_acc_low  <= s1_client;
-    id_acc_high <= s1_client;
-    id_count    <= s1_client;
-    id_state    <= s1_client;
+    id_state <= s1_client;
+    for (select_index = 0; select_index < CLIENTS; select_index = select_index + 1)
+      id_select[select_index] <= (s1_client == select_index[7:0]);
   end
 
   ram_sp_256x32 u_state (
@@ -123,10 +122,18 @@ module just_eng #(
     .rdata (state_rdata)
   );
 
-  wire [12*CLIENTS-1:0] acc_bus;
-  wire [8*CLIENTS-1:0]  count_bus;
-  wire [11:0]           acc_lookup = {acc_bus[12*id_acc_high+6 +: 6], acc_bus[12*id_acc_low +: 6]};
-  wire [7:0]            count_lookup = count_bus[8*id_count +: 8];
+  wire [20*CLIENTS-1:0] entry_bus;
+  reg  [19:0]           lookup;
+  integer               entry;
+
+  always @* begin
+    lookup = 20'd0;
+    for (entry = 0; entry < CLIENTS; entry = entry + 1)
+      lookup = lookup | (entry_bus[20*entry +: 20] & {20{id_select[entry]}});
+  end
+
+  wire [11:0] acc_lookup   = lookup[11:0];
+  wire [7:0]  count_lookup = lookup[19:12];
 
   // ---------------------------------------------------------------------------
   // S3 decision
@@ -134,6 +141,7 @@ module just_eng #(
 
   reg         s3_pos_ok;
   reg  [3:0]  s3_slot;
+  reg  [15:0] slot_select;
   reg  [7:0]  s3_client;
   reg  [11:0] s3_acc_lookup;
   reg  [7:0]  s3_count_lookup;
@@ -145,8 +153,6 @@ module just_eng #(
   reg  [7:0]  s4_client;
   reg  [11:0] s4_acc;
   reg  [7:0]  s4_count;
-  reg         s5_update;
-  reg  [7:0]  s5_client;
   reg  [11:0] s5_acc;
   reg  [7:0]  s5_count;
 
@@ -192,17 +198,14 @@ module just_eng #(
   always @(posedge clk) begin
     if (rst) begin
       s4_update <= 1'b0;
-      s5_update <= 1'b0;
       s4_oh     <= 1'b0;
     end else begin
       s4_update <= s3_update;
-      s5_update <= s4_update;
       s4_oh     <= s3_valid & s3_oh;
     end
     s4_client <= s3_client;
     s4_acc    <= acc_next;
     s4_count  <= count_next;
-    s5_client <= s4_client;
     s5_acc    <= s4_acc;
     s5_count  <= s4_count;
   end
@@ -212,32 +215,45 @@ module just_eng #(
   // ---------------------------------------------------------------------------
 
   // Updates land one cycle after S3 so that the late decision does not fan out
-  // to every entry. S3 bypasses the two positions still on their way.
+  // to every entry. S3 bypasses the two positions still on their way. The
+  // write select is decoded at S3 and kept in two flops of opposite sense, so
+  // that each table bit maps to one and-or gate in front of its flop.
+  reg  [CLIENTS-1:0] write_select;
+  reg  [CLIENTS-1:0] hold_select;
+  integer            write_index;
+
+  always @(posedge clk)
+    for (write_index = 0; write_index < CLIENTS; write_index = write_index + 1) begin
+      write_select[write_index] <= !rst & s3_update & (s3_client == write_index[7:0]);
+      hold_select[write_index]  <= !(!rst & s3_update & (s3_client == write_index[7:0]));
+    end
+
+  wire        acc_clear = rst | client_clear;
+  wire [11:0] acc_wdata = acc_clear ? 12'd0 : s4_acc;
+  wire [15:0] count_clear;
+
+  genvar i;
   genvar c;
   generate
+    for (i = 0; i < 16; i = i + 1) begin : decode
+      assign count_clear[i] = rst | (s3_valid & s3_oh & slot_select[i]);
+    end
+
     for (c = 0; c < CLIENTS; c = c + 1) begin : client
-      localparam [7:0] INDEX = c;
       reg  [11:0] acc;
       reg  [7:0]  count;
-      wire        write = s4_update & (s4_client == c);
-      wire        clear = s3_valid & s3_oh & (s3_slot == INDEX[7:4]);
+      wire        acc_load   = write_select[c] | acc_clear;
+      wire        acc_keep   = hold_select[c] & !acc_clear;
+      wire        count_load = write_select[c] | count_clear[c/16];
+      wire        count_keep = hold_select[c] & !count_clear[c/16];
+      wire [7:0]  count_data = count_clear[c/16] ? 8'd0 : s4_count;
 
       always @(posedge clk) begin
-        if (rst | client_clear)
-          acc <= 12'd0;
-        else if (write)
-          acc <= s4_acc;
+        acc   <= (acc_wdata & {12{acc_load}}) | (acc & {12{acc_keep}});
+        count <= (count_data & {8{count_load}}) | (count & {8{count_keep}});
       end
 
-      always @(posedge clk) begin
-        if (rst | clear)
-          count <= 8'd0;
-        else if (write)
-          count <= s4_count;
-      end
-
-      assign acc_bus[12*c +: 12] = acc;
-      assign count_bus[8*c +: 8] = count;
+      assign entry_bus[20*c +: 20] = {count, acc};
     end
   endgenerate
 
@@ -246,28 +262,37 @@ module just_eng #(
   // ---------------------------------------------------------------------------
 
   // Counts are read in the cycle that clears them, with the one update still
-  // held at S4 taken from its register.
+  // held at S4 taken from its register. The slot is decoded ahead of S3 so
+  // that each byte is an AND-OR over the 16 groups.
+  reg  [127:0] oh_column;
+  integer      slot_index;
+  integer      group;
+  integer      column_byte;
+
+  always @(posedge clk)
+    for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1)
+      slot_select[slot_index] <= (s2_slot == slot_index[3:0]);
+
+  always @* begin
+    oh_column = 128'd0;
+    for (column_byte = 0; column_byte < 16; column_byte = column_byte + 1)
+      for (group = 0; group < 16; group = group + 1)
+        if (16 * group + column_byte < CLIENTS)
+          oh_column[8*column_byte +: 8] = oh_column[8*column_byte +: 8] |
+            (entry_bus[20*(16*group+column_byte)+12 +: 8] & {8{slot_select[group]}});
+  end
+
   genvar b;
-  genvar g;
   generate
     for (b = 0; b < 16; b = b + 1) begin : overhead_byte
-      wire [127:0] column;
-      wire [7:0]   index  = {s3_slot, b[3:0]};
-      wire         bypass = s4_update & (s4_client == index);
-
-      for (g = 0; g < 16; g = g + 1) begin : group
-        if (16 * g + b < CLIENTS) begin : used
-          assign column[8*g +: 8] = count_bus[8*(16*g+b) +: 8];
-        end else begin : unused
-          assign column[8*g +: 8] = 8'd0;
-        end
-      end
+      wire [7:0] index  = {s3_slot, b[3:0]};
+      wire       bypass = s4_update & (s4_client == index);
 
       always @(posedge clk) begin
         if (bypass)
           s4_oh_word[127-8*b -: 8] <= s4_count;
         else
-          s4_oh_word[127-8*b -: 8] <= column[8*s3_slot +: 8];
+          s4_oh_word[127-8*b -: 8] <= oh_column[8*b +: 8];
       end
     end
   endgenerate

@@ -196,6 +196,7 @@ module prudhoe_map #(
   wire [1:0]   busy_valid;
   wire [7:0]   busy_client0;
   wire [7:0]   busy_client1;
+  wire         close_ready;
   wire         close_req;
   wire [7:0]   close_client;
   wire [127:0] close_data;
@@ -266,6 +267,7 @@ module prudhoe_map #(
     .busy_valid   (busy_valid),
     .busy_client0 (busy_client0),
     .busy_client1 (busy_client1),
+    .close_ready  (close_ready),
     .close_req    (close_req),
     .close_client (close_client),
     .close_data   (close_data),
@@ -353,6 +355,7 @@ module prudhoe_map #(
     .busy_valid     (busy_valid),
     .busy_client0   (busy_client0),
     .busy_client1   (busy_client1),
+    .close_ready    (close_ready),
     .close_req      (close_req),
     .close_client   (close_client),
     .s1_client      (sched_s1_client),

@@ -7,7 +7,6 @@
 package prudhoe_map_bench_pkg;
 
   localparam int CLIENTS = 256;
-  localparam int GENERATED = -1;
 
   typedef struct packed {
     logic [31:0] id;

@@ -174,8 +174,6 @@ module prudhoe_map_tb;
 
   // Each clock starts at a phase drawn from the seed, since the domains
   // are asynchronous.
-  bit scan_running;
-
   initial begin
     #($urandom_range(999) * 0.001);
     forever #(period_a / 2.0) clk_a = ~clk_a;
@@ -201,21 +199,15 @@ module prudhoe_map_tb;
     forever #(period_h / 2.0) hclk = ~hclk;
   end
 
+  // scan_clk runs in every run, with test_mode low it reaches no flop
   initial begin
-    forever begin
-      #(period_scan / 2.0);
-      if (scan_running)
-        scan_clk = ~scan_clk;
-      else
-        scan_clk = 1'b0;
-    end
+    #($urandom_range(999) * 0.01);
+    forever #(period_scan / 2.0) scan_clk = ~scan_clk;
   end
 
   // ---------------------------------------------------------------------------
   // Register port master
   // ---------------------------------------------------------------------------
-
-  int ahb_errors_seen;
 
   task automatic ahb_address(input bit write, input logic [15:0] address, input logic [2:0] size);
     ahb_hsel = 1'b1;
@@ -315,7 +307,6 @@ module prudhoe_map_tb;
 
   logic [8:0] calendar [MAX_POSITIONS];
   int calendar_length;
-  int mode;
   int active_calendar;
 
   function automatic void calendar_clear(int length);
@@ -361,8 +352,7 @@ module prudhoe_map_tb;
     reg_write(REG_CONTROL, {30'h0, enable, new_mode[0]});
     poll(REG_STATUS, 32'h6, {29'h0, 1'b0, new_mode[0], 1'b0}, 20000);
     @(posedge odu_clk);
-    period_odu = new_mode ? 3.125 : 1.5625;
-    mode = new_mode;
+    period_odu = (new_mode != 0) ? 3.125 : 1.5625;
     #2000;
   endtask
 
@@ -387,7 +377,6 @@ module prudhoe_map_tb;
     swap_calendar();
     framer.add_candidate(calendar, calendar_length);
     reg_write(REG_CONTROL, 32'h2);
-    mode = 0;
     #1000;
     framer.arm_continuity();
   endtask
@@ -597,7 +586,8 @@ module prudhoe_map_tb;
   end
 
   task automatic finish_run();
-    void'(framer.missing_packets(1'b1));
+    if (errors == 0)
+      void'(framer.missing_packets(1'b1));
     note($sformatf("blocks %0d (data %0d, stuff %0d), multiframes %0d, packets received %0d, lost %0d, cut %0d, receiver errors in reset windows %0d",
                    framer.blocks, framer.data_blocks, framer.stuff_blocks, framer.multiframes,
                    received_packets, lost_packets, truncated_packets, allowed_receiver_errors));

@@ -39,7 +39,6 @@ module prudhoe_map_tb_framer (
   bit known_active [CLIENTS];
   realtime known_last_beat [CLIENTS];
   int known_positions_after [CLIENTS];
-  int known_bound_misses;
 
   // ---------------------------------------------------------------------------
   // Calendars that the egress may follow
@@ -63,7 +62,6 @@ module prudhoe_map_tb_framer (
   logic [127:0] frame_data [MAX_POSITIONS];
   realtime frame_time [MAX_POSITIONS];
   int overhead_count [CLIENTS];
-  bit frame_checked;
   bit stuff_check_at_start;
   int odu_reset_cycles;
 
@@ -72,11 +70,9 @@ module prudhoe_map_tb_framer (
   int data_blocks;
   int stuff_blocks;
   int multiframes;
-  int checked_multiframes;
   int stuff_violations;
   int client_stuff [CLIENTS];
   int client_data [CLIENTS];
-  int last_length;
 
   // ---------------------------------------------------------------------------
   // Receivers
@@ -94,7 +90,6 @@ module prudhoe_map_tb_framer (
   bit rx_deliver [CLIENTS];
   bit rx_null_dirty [CLIENTS];
   byte unsigned rx_packet [CLIENTS][$];
-  int rx_nulls [CLIENTS];
 
   initial begin
     egr_ready = 1'b0;
@@ -298,7 +293,6 @@ module prudhoe_map_tb_framer (
     else if (frame_type == 16'h0001)
       deliver(client);
     else if (frame_type == 16'h0000) begin
-      rx_nulls[client]++;
       if (rx_null_dirty[client])
         receiver_error(client, "null frame with nonzero payload");
     end else
@@ -433,8 +427,6 @@ module prudhoe_map_tb_framer (
     end
     if (chosen > 0)
       drop_candidates(chosen);
-    checked_multiframes++;
-    last_length = positions;
     if (candidate_length[0] < 0)
       return;
 

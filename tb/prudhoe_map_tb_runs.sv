@@ -78,7 +78,7 @@
     calendar_clear(480);
     calendar_spread(0, 48);
     bring_up(0);
-    if (o0) begin
+    if (o0 != 0) begin
       change_mode(1, 1'b1);
       framer.arm_continuity();
       switch_model.min_burst = 2;
@@ -91,7 +91,7 @@
       stuff_window(0, 48, 3000, 2);
       begin
         #3000;
-        perf_figure(o0 ? 6000 : 4000);
+        perf_figure((o0 != 0) ? 6000 : 4000);
       end
     join
     expect_no_stuff();
@@ -211,6 +211,7 @@
   task automatic run_resets();
     calendar_clear(160);
     calendar_spread(0, 40);
+    framer.ready_percent = 95;
     bring_up(0);
     queue_all(0, 40, 8, 1, 500);
     #3000;
@@ -247,7 +248,6 @@
   // ---------------------------------------------------------------------------
 
   task automatic run_reset_min();
-    logic [31:0] value;
     queue_all(0, 32, 12, 1, 300);
 
     // core resets cut the ingress at several points of a beat's crossing
@@ -319,7 +319,6 @@
       reg_expect(REG_CONTROL, 32'h3, 32'h2);
     end
 
-    reg_read(REG_STATUS, value);
     #2000;
     wait_drained(60000);
   endtask
@@ -383,6 +382,7 @@
       else
         calendar_set(i, 6 + slot % 2);
     end
+    framer.ready_percent = 85;
     bring_up(0);
 
     // clients returning while their residue write-back is pending
@@ -413,6 +413,7 @@
     end
     for (int i = 32; i < 48; i++)
       calendar_set(i, 100 + i % 4);
+    framer.ready_percent = 90;
     bring_up(0);
     write_just(101, 1'b1, 2);
     write_just(102, 1'b1, 5);
@@ -442,26 +443,32 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Window rule: four positions in 16, and eight beyond it
+  // Window rule: four positions in any window, and eight beyond it
   // ---------------------------------------------------------------------------
+
+  localparam int WINDOW = 24;
 
   task automatic run_window();
     // client 1 at the limit, client 2 with eight adjacent positions
-    calendar_clear(128);
-    for (int i = 0; i < 128; i++) begin
-      int slot = i % 32;
-      if (slot < 4 || (slot >= 16 && slot < 20))
+    calendar_clear(8 * WINDOW);
+    for (int i = 0; i < 8 * WINDOW; i++) begin
+      int slot = i % (2 * WINDOW);
+      if (i % WINDOW < 4)
         calendar_set(i, 1);
       else if (slot >= 4 && slot < 12)
         calendar_set(i, 2);
-      else if (slot >= 24 && slot < 28)
+      else if (slot >= WINDOW + 8 && slot < WINDOW + 12)
         calendar_set(i, 3 + slot % 4);
     end
     bring_up(0);
-    switch_model.queue_packets(1, 14, 1000, 1500);
-    switch_model.queue_packets(2, 20, 1000, 1500);
+
+    // A start of packet needs three credits in hand, so stuffing at packet
+    // boundaries is the switch's; the check runs inside one long packet.
+    switch_model.queue_packets(1, 1, 16383, 16383);
+    switch_model.queue_packets(1, 1, 64, 64);
+    switch_model.queue_packets(2, 16, 1000, 1500);
     queue_all(3, 4, 4, 64, 600);
-    stuff_window(1, 1, 2500, 3);
+    stuff_window(1, 1, 2500, 1);
     expect_no_stuff();
     if (framer.client_stuff[2] == 0)
       fail("no stuff block for the client beyond the window rule");

@@ -36,8 +36,6 @@ module prudhoe_map_tb_switch (
 
   int min_burst = 2;
   int max_burst = 4;
-  int load_percent = 100;
-  bit enable = 1'b1;
 
   // ---------------------------------------------------------------------------
   // Per-client state
@@ -70,11 +68,9 @@ module prudhoe_map_tb_switch (
 
   // statistics
   int      beats;
-  int      sop_beats;
   int      credit_returns;
   int      throttled_cycles;
   int      valid_cycles;
-  int      init_pulses;
   int      first_beat_after_init;
   int      init_wait_cycles = -1;
 
@@ -286,7 +282,6 @@ module prudhoe_map_tb_switch (
       packet.epoch = epoch[15:0];
       current[client] = packet;
       expected[client].push_back(packet);
-      sop_beats++;
       if (init_wait_cycles >= 0) begin
         first_beat_after_init = init_wait_cycles;
         init_wait_cycles = -1;
@@ -348,7 +343,6 @@ module prudhoe_map_tb_switch (
 
     // init pulse
     if (ing_credit_init) begin
-      init_pulses++;
       for (int c = 0; c < CLIENTS; c++) begin
         credits[c] = 4;
         outstanding[c] = 0;
@@ -369,7 +363,7 @@ module prudhoe_map_tb_switch (
     // in the first cycle in which ing_ready is high.
     holding = ing_valid && !ing_ready && !ing_credit_init;
     if (!holding) begin
-      if (!initialised || awaiting_init || !enable) begin
+      if (!initialised || awaiting_init) begin
         idle_link();
       end else begin
         packet_t packet;
@@ -393,7 +387,7 @@ module prudhoe_map_tb_switch (
           if (bad_beats.size() > 0) begin
             present_bad();
             sent_one = 1'b1;
-          end else if ($urandom_range(99) < load_percent && choose_client()) begin
+          end else if (choose_client()) begin
             present(burst_client);
             burst_beats = 1;
             sent_one = 1'b1;

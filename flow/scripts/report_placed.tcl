@@ -13,8 +13,9 @@ set output $build/reports/placed_o1_ss.rpt
 # Flow checks
 # -----------------------------------------------------------------------------
 
-# Unconstrained endpoints, unclocked registers and missing port delays
-if {![check_setup -verbose]} {
+# Unconstrained endpoints, unclocked or doubly clocked registers and loops.
+# Port delays are left to sign-off, since the resets have none by design.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
     error "report_placed: the constraints leave paths untimed"
 }
 

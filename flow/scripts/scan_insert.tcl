@@ -29,7 +29,8 @@ set enable_net [port_net test_se]
 # scan_replace stops on ASAP7, so each DFFHQN (DFFLQN) is replaced by the
 # SDFH (SDFL) of the same drive, under the same name and nets. The scan flops
 # have only QN, as the plain ones do, so no logic changes. Flops with an
-# asynchronous reset have no scan twin and stay out of the chains.
+# asynchronous reset have no scan twin and stay out of the chains. SE and SI
+# are wired when the chains are stitched, once the flops have places.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -50,7 +51,6 @@ foreach inst [$block getInsts] {
     foreach {pin net} $connections {
         [$scan_inst findITerm $pin] connect $net
     }
-    [$scan_inst findITerm SE] connect $enable_net
     incr swapped
 }
 puts "scan_insert: $swapped flops replaced by scan flops"

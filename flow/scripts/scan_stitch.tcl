@@ -12,7 +12,24 @@ set chains 8
 # Clock domain of a flop: the clock port it comes from, or core for every flop
 # behind the core clock mux, whose select flops shift on scan_clk with it
 proc clock_domain {inst} {
+    global domain_of_net
     set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [info exists domain_of_net([$net getName])]} {
+        return $domain_of_net([$net getName])
+    }
+    set first $net
+    set domain [trace_clock $net]
+    if {$domain ne "" && $first ne "NULL"} {
+        set domain_of_net([$first getName]) $domain
+    }
+    if {$domain eq ""} {
+        error "scan_stitch: no clock source for [$inst getName]"
+    }
+    return $domain
+}
+
+# Walk back from a clock net through buffers to its port or the core mux
+proc trace_clock {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -28,7 +45,7 @@ proc clock_domain {inst} {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
     }
-    error "scan_stitch: no clock source for [$inst getName]"
+    return ""
 }
 
 proc location {inst} {
@@ -164,6 +181,33 @@ proc remove_idle_tie {net} {
     }
 }
 
+# Buffers over groups of sinks, each placed at its group's centre
+proc buffer_groups {sinks size master prefix} {
+    set block [ord::get_db_block]
+    set buffers {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        set group [lrange $sinks $first [expr {$first + $size - 1}]]
+        set name ${prefix}_[llength $buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign [lindex $sink 1] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            [lindex $sink 0] connect $net
+        }
+        set x [expr {int($x / [llength $group])}]
+        set y [expr {int($y / [llength $group])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers [list [$buffer findITerm A] [list $x $y]]
+    }
+    return $buffers
+}
+
 set index 0
 set report [open $build/reports/scan_chains.txt w]
 foreach entry $ordered {
@@ -205,6 +249,34 @@ foreach entry $ordered {
     incr index
 }
 close $report
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# test_se reaches every flop through two levels of buffers that follow the
+# chain order, 24 flops to a leaf and 16 leaves to a branch, so that neither
+# placement nor repair sees one net of 14,000 pins.
+set leaves {}
+foreach entry $ordered {
+    set sinks {}
+    foreach inst [lindex $entry 1] {
+        set pin [$inst findITerm SE]
+        set box [$inst getBBox]
+        lappend sinks [list $pin [list [$box xMin] [$box yMin]]]
+    }
+    lappend leaves {*}[buffer_groups $sinks 24 BUFx2_ASAP7_75t_L scan_enable_leaf_[llength $leaves]]
+}
+set branches [buffer_groups $leaves 16 BUFx4_ASAP7_75t_L scan_enable_branch]
+set enable_net [[$block findBTerm test_se] getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block test_se]
+    [$block findBTerm test_se] connect $enable_net
+}
+foreach branch $branches {
+    [lindex $branch 0] connect $enable_net
+}
+puts "scan_stitch: [llength $leaves] leaf and [llength $branches] branch buffers on test_se"
 
 global_connect
 write_db $build/3_3_stitched.odb
