@@ -227,9 +227,12 @@ def justify(acc, fill, closable, room, enable, threshold):
     """One occurrence of a client: returns (data, next accumulator)."""
     total = min(acc + fill, STATE_MAX)
     avail = fill > 0 or closable
-    data = bool(enable and avail and room and total >= threshold)
+    # A closing block is never held back by the threshold, since a tail with
+    # an empty buffer would otherwise never raise the accumulator.
+    closing = fill == 0 and closable
+    data = bool(enable and avail and room and (total >= threshold or closing))
     if data:
-        return True, total - threshold
+        return True, max(total - threshold, 0)
     return False, total if enable else 0
 
 

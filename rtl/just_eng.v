@@ -189,9 +189,13 @@ module just_eng #(
   wire        enable    = state_rdata[12];
   wire        sum_ge    = sum >= threshold;
 
-  assign s3_take = s3_update & enable & s3_avail & s3_room & sum_ge;
+  // A closing block bypasses the threshold: with an empty buffer the sum
+  // never grows, so the tail would otherwise wait forever.
+  wire        closing   = s3_fill == 3'd0;
 
-  wire [11:0] acc_next   = s3_take ? (sum - threshold) : (enable ? sum : 12'd0);
+  assign s3_take = s3_update & enable & s3_avail & s3_room & (sum_ge | closing);
+
+  wire [11:0] acc_next   = s3_take ? (sum_ge ? sum - threshold : 12'd0) : (enable ? sum : 12'd0);
   wire [7:0]  count_eff  = s3_cleared ? 8'd0 : (s3_same4 ? s4_count : (s3_same5 ? s5_count : s3_count_lookup));
   wire [7:0]  count_next = count_eff + {7'd0, s3_take};
 

@@ -100,6 +100,8 @@ def test_justification_decision():
     assert model.justify(7, 2, False, False, True, 8) == (False, 9)
     assert model.justify(4095, 4, False, True, True, 4095) == (True, 0)
     assert model.justify(9, 3, False, True, False, 0) == (False, 0)
+    assert model.justify(3, 0, True, True, True, 8) == (True, 0)
+    assert model.justify(3, 0, True, False, True, 8) == (False, 3)
 
 
 def test_overhead_layout():

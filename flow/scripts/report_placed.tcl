@@ -24,7 +24,7 @@ set floating 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+            sta::report_line "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
             incr floating
         }
     }
@@ -53,25 +53,25 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-redirect $output {
-    puts "Placed timing, mode o1, corner SS (0.63 V, 100 C), estimated wires, ideal clocks"
-    puts ""
-    report_wns
-    report_tns
-    report_worst_slack -min
-    puts ""
-    puts "Worst paths"
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-    report_checks -path_delay max -group_path_count 3 -fields $fields -digits 1
-    foreach {title patterns} $stages {
-        puts ""
-        puts "Stage $title"
-        report_checks -path_delay max -from [get_cells $patterns] -fields $fields -digits 1
-    }
-    puts ""
-    puts "Hold, ideal clocks"
-    report_checks -path_delay min -group_path_count 3 -format end
+sta::redirect_file_begin $output
+sta::report_line "Placed timing, mode o1, corner SS (0.63 V, 100 C), estimated wires, ideal clocks"
+sta::report_line ""
+report_wns
+report_tns
+report_worst_slack -min
+sta::report_line ""
+sta::report_line "Worst paths"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields $fields -digits 1
+foreach {title patterns} $stages {
+    sta::report_line ""
+    sta::report_line "Stage $title"
+    report_checks -path_delay max -from [get_cells $patterns] -fields $fields -digits 1
 }
+sta::report_line ""
+sta::report_line "Hold, ideal clocks"
+report_checks -path_delay min -group_path_count 3 -format end
+sta::redirect_file_end
 
 # Cells and area by unit, macros apart
 set units [dict create]
