@@ -5,6 +5,7 @@
     "rtl/rst_sync.v",
     "rtl/clk_gate.v",
     "rtl/core_clk_mux.v",
+    "rtl/clk_test_mux.v",
     "rtl/ram_sp_256x128.v",
     "rtl/ram_sp_2048x39.v",
     "rtl/ram_sp_256x32.v",

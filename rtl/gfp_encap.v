@@ -239,7 +239,7 @@ module gfp_encap #(
   // write-back queue
   reg          w_valid [0:ENTRIES-1];
   reg  [7:0]   w_client [0:ENTRIES-1];
-  reg  [127:0] w_word [0:ENTRIES-1];
+  reg  [128*ENTRIES-1:0] w_words;
 
   // closing pipeline
   reg          k1_valid;
@@ -338,7 +338,7 @@ module gfp_encap #(
   always @* begin
     ram_ce    = clear_busy | close_now | wb_any | h0_want;
     ram_we    = clear_busy | wb_grant;
-    ram_wdata = clear_busy ? CLEARED : w_word[wb_index];
+    ram_wdata = clear_busy ? CLEARED : w_words[wb_index*128 +: 128];
     if (clear_busy)
       ram_addr = clear_addr;
     else if (close_now)
@@ -380,8 +380,8 @@ module gfp_encap #(
     read_w_since = 2'd0;
     for (e = 0; e < ENTRIES; e = e + 1) begin
       read_w[e] = w_valid[e] & (w_client[e] == read_client);
-      read_w_word = read_w_word | (w_word[e] & {128{read_w[e]}});
-      read_w_since = read_w_since | (since_flags(w_word[e][3:0]) & {2{read_w[e]}});
+      read_w_word = read_w_word | (w_words[e*128 +: 128] & {128{read_w[e]}});
+      read_w_since = read_w_since | (since_flags(w_words[e*128 +: 4]) & {2{read_w[e]}});
     end
   end
 
@@ -640,10 +640,10 @@ module gfp_encap #(
     for (e = 0; e < ENTRIES; e = e + 1) begin
       if (c_fire & evict & (evict_index == e)) begin
         w_client[e] <= m_client;
-        w_word[e] <= evict_word;
+        w_words[e*128 +: 128] <= evict_word;
       end else if ((k2_valid & k2_in_w[e]) | (k2_land_new & (close_index == e))) begin
         w_client[e] <= k2_client;
-        w_word[e] <= k2_residue;
+        w_words[e*128 +: 128] <= k2_residue;
       end
     end
   end

@@ -55,6 +55,36 @@ module prudhoe_map #(
 );
 
   // ---------------------------------------------------------------------------
+  // Scan clock selects
+  // ---------------------------------------------------------------------------
+
+  wire pkt_clk_int;
+  wire odu_clk_int;
+  wire hclk_int;
+
+  clk_test_mux u_pkt_clk_mux (
+    .clk       (pkt_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (pkt_clk_int)
+  );
+
+  clk_test_mux u_odu_clk_mux (
+    .clk       (odu_clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (odu_clk_int)
+  );
+
+  clk_test_mux u_hclk_mux (
+    .clk       (hclk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (hclk_int)
+  );
+
+
+  // ---------------------------------------------------------------------------
   // Clocks and resets
   // ---------------------------------------------------------------------------
 
@@ -95,7 +125,7 @@ module prudhoe_map #(
   );
 
   rst_sync u_rst_sync_pkt (
-    .clk       (pkt_clk),
+    .clk       (pkt_clk_int),
     .rst_in_n  (pkt_rst_n),
     .rst_out_n (pkt_reset_n)
   );
@@ -103,13 +133,13 @@ module prudhoe_map #(
   // The packet side sees a core reset on its own clock as well, so the link
   // stops within a cycle instead of after a crossing.
   rst_sync u_rst_sync_core_pkt (
-    .clk       (pkt_clk),
+    .clk       (pkt_clk_int),
     .rst_in_n  (core_rst_n),
     .rst_out_n (core_reset_pkt_n)
   );
 
   rst_sync u_rst_sync_odu (
-    .clk       (odu_clk),
+    .clk       (odu_clk_int),
     .rst_in_n  (odu_rst_n),
     .rst_out_n (odu_reset_n)
   );
@@ -141,7 +171,7 @@ module prudhoe_map #(
   ing_link #(
     .CLIENTS (CLIENTS)
   ) u_ing_link (
-    .clk               (pkt_clk),
+    .clk               (pkt_clk_int),
     .rst               (pkt_rst),
     .core_reset        (core_reset_pkt),
     .ing_valid         (ing_valid),
@@ -167,7 +197,7 @@ module prudhoe_map #(
   );
 
   ing_fifo u_ing_fifo (
-    .wr_clk        (pkt_clk),
+    .wr_clk        (pkt_clk_int),
     .wr_rst        (pkt_rst),
     .wr_en         (ing_wr_en),
     .wr_data       (ing_wr_data),
@@ -398,7 +428,7 @@ module prudhoe_map #(
     .cred_wr_client (cred_wr_client),
     .cred_full      (cred_full),
     .wr_flushing    (cred_wr_flushing),
-    .rd_clk         (pkt_clk),
+    .rd_clk         (pkt_clk_int),
     .rd_rst         (pkt_rst),
     .rd_valid       (cred_rd_valid),
     .rd_client      (cred_rd_client),
@@ -425,7 +455,7 @@ module prudhoe_map #(
     .wr_kind     (egr_fifo_wr_kind),
     .wr_mfs      (egr_fifo_wr_mfs),
     .wr_level    (egr_fifo_wr_level),
-    .rd_clk      (odu_clk),
+    .rd_clk      (odu_clk_int),
     .rd_rst      (odu_rst),
     .rd_valid    (egr_rd_valid),
     .rd_data     (egr_rd_data),
@@ -439,7 +469,7 @@ module prudhoe_map #(
   assign egr_link_rst = odu_rst | egr_rd_flushing;
 
   egr_link u_egr_link (
-    .clk       (odu_clk),
+    .clk       (odu_clk_int),
     .rst       (egr_link_rst),
     .rd_valid  (egr_rd_valid),
     .rd_data   (egr_rd_data),
@@ -505,7 +535,7 @@ module prudhoe_map #(
   );
 
   ahb_regs u_ahb_regs (
-    .hclk            (hclk),
+    .hclk            (hclk_int),
     .ahb_hresetn     (ahb_hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
