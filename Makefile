@@ -45,7 +45,7 @@ ORFS_REPORT := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk constraints/o1.sdc,$(DONT_USE) $(RTL_DIR)))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(RTL_DIR)))
 
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha

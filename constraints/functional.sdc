@@ -28,7 +28,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set idle_branch [expr {$core_source eq "clk_a" ? "B" : "A"}]
 set_case_analysis 0 [get_pins u_core_clk_mux/u_merge/$idle_branch]
 
-# Scan off, with scan_clk held low
+# Scan off. scan_clk is held low so that its gate and the test muxes pass
+# nothing, and the scan ports carry no path.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_se]
 set_case_analysis 0 [get_ports scan_clk]
@@ -113,3 +114,21 @@ foreach {from to} $crossings {
     set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# FIFO words in flops are written a write edge before the Gray pointer moves,
+# and are read only after the pointer has passed two destination flops. They
+# are therefore bounded to one destination period, which still leaves a
+# period of margin over the synchronizer.
+set fifo_words [list \
+    u_cred_fifo/entry*     $core_source pkt_clk \
+    u_egr_fifo/side_mem*   $core_source odu_clk]
+foreach {words from to} $fifo_words {
+    set bound [get_property [get_clocks $to] period]
+    set_max_delay -ignore_clock_latency $bound -from [get_cells $words] -to [get_clocks $to]
+}
+
+# The register port's response word is held from the core's acknowledge until
+# the request falls, and is sampled only behind the acknowledge synchronizer,
+# so it is bounded to one hclk period.
+set bound [get_property [get_clocks hclk] period]
+set_max_delay -ignore_clock_latency $bound -from [get_cells u_core_ctrl/host_rdata*] -to [get_clocks hclk]

@@ -6,10 +6,9 @@
 # Clock
 # -----------------------------------------------------------------------------
 
-# The core takes scan_clk through its mux. The packet, framer and fabric
-# domains have no test mux, so the tester drives their clock pins with the
-# same scan clock, which is therefore defined on all four ports.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk pkt_clk odu_clk hclk}]
+# scan_clk is the only clock. It reaches the core through the core mux and
+# the packet, framer and register-port domains through their test muxes.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 
@@ -17,10 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan on, with the core's functional clocks held low
+# Scan on. The functional clocks are held low, so every mux passes scan_clk
+# alone.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_se]
-set_case_analysis 0 [get_ports {clk_a clk_b}]
+set_case_analysis 0 [get_ports {clk_a clk_b pkt_clk odu_clk hclk}]
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl

@@ -14,7 +14,8 @@ loses or corrupts data, hangs a port or misses a target, and moderate when
 it costs rate or leaves a check unable to fail. Every finding is fixed in the
 Prudhoe-MAP specification. The following table gives each finding with its
 fix and the test or run that covers it. Testbench runs are named by their
-plusargs.
+plusargs, and a check that belongs to a layout-stage script or run not yet
+in place is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,10 @@ plusargs.
      - A block counts in the fill from the holding register on. A read that
        matches the holding register takes the block from it and drops the
        pending write.
-     - |clients|, one client read on consecutive positions while a long
-       packet of another client is written to the same banks, every block
-       checked in order
+     - |clients|, client 1 on four adjacent positions in every 16 with
+       short packets while a 16,383-byte packet of client 4 is written to
+       the same banks, ``egr_ready`` drawn high in 85% of cycles, and every
+       packet checked whole and in order at the far end
    * - 2
      - Counts were increased at S3 and read for overhead at S6. Position 0
        of the next multiframe reached S3 while the last overhead slots were
@@ -43,30 +45,41 @@ plusargs.
      - serious
      - Overhead slots read and clear their counts at S3, in pipeline order
        with the increments.
-     - overhead counts checked against the model in every run, and
-       |overhead| with data for clients 240 to 255 in the first positions
-       of a multiframe
+     - every run, which compares the overhead counts of each multiframe
+       with the data blocks counted at the far end, and |overhead|, with
+       clients 240 to 255 on the first 16 positions of the multiframe and
+       again on its last 16, thresholds of 2 and 5, a disabled client, and
+       ENABLE turned off and on in traffic
    * - 3
      - A 64-byte packet leaves 8 bytes in the residue. Blocks were written
        only when complete, so the tail waited for the client's next packet,
        without bound for an idle client.
      - serious
-     - A data position with an empty buffer and a pending tail sends a
-       closing block from the residue, ended by a null frame of 16 - R
-       bytes, or 8 bytes more where that is under 8. It takes no bank slot
-       and no credit, and the tail leaves within F + 2 data positions.
-     - |tails|, single packets of every length modulo 16 to an otherwise
-       idle client, each frame checked whole at the far end within the
-       bound
+     - A data position with an empty buffer and a tail that ends a frame
+       sends a closing block from the residue, ended by a null frame of
+       16 - R bytes, or 8 bytes more where that is under 8. The close is
+       taken whatever the threshold, and only when the encapsulator can
+       take it. It takes no bank slot and no credit, and the tail leaves
+       within F + 2 data positions.
+     - |known_answer|, 28 single packets (64 to 79 bytes, which is every
+       length modulo 16, and 12 more lengths from 1 to 1,500 bytes) to a
+       client with one position in 16 while six other clients carry
+       traffic. Every data block of the client must equal the model's
+       known answer, and the client's positions from 150 ns after the last
+       beat to the end of the multiframe that carries the last block must
+       number at most 7.
    * - 4
      - A client with runs of eight adjacent positions carried data in only
        the first four, because a fifth block needs a credit round trip of
-       about 19 core cycles.
+       about 27 core cycles.
      - moderate
-     - A client has at most four positions in any window of W = 16
-       positions, with W set from the measured round trip.
-     - |window|, at the limit of the rule with no stuffing while the switch
-       keeps up, and beyond it with stuffing and no loss
+     - A client has at most four positions in any window of W = 24
+       positions, with W set from the measured round trip and from the
+       window run at the limit of the rule.
+     - |window| with W = 24. Client 1, on four adjacent positions in every
+       24, must get no stuff block while one 16,383-byte packet keeps it
+       supplied. Client 2, on eight adjacent positions in every 48, must
+       get stuff blocks and lose no packet.
    * - 5
      - Four credits cannot carry a long packet in contiguous beats. With
        beats interleaved, each beat needed a residue read and a write-back,
@@ -75,9 +88,11 @@ plusargs.
      - Beats of different clients interleave in bursts of at least two, and
        only a packet's last beat may travel alone. The residue stays in a
        working register for a burst.
-     - |interleave|, the worst legal interleave (bursts of two, lone last
-       beats, 64-byte packets) in O1 and O0, with ``ing_ready`` never
-       holding the rate below the container payload
+     - |interleave|, 60 clients in bursts of two beats with packets of 64
+       to 80 bytes in O1, with no stuff block at a position of a supplied
+       client and ``ing_ready`` low in at most 2% of the cycles with a beat
+       presented, and |workload_o0|, with bursts of two and 64-byte packets
+       in O0
    * - 6
      - A core reset emptied the buffer while the switch held no credits for
        the lost blocks, and ``ing_ready`` rising could not be told apart
@@ -86,9 +101,14 @@ plusargs.
      - ``ing_ready`` is flow control only. A core or packet side reset
        clears every client's state, and ``ing_credit_init`` sets every
        client to four credits.
-     - |resets|, ``core_rst_n`` and ``pkt_rst_n`` each alone in
-       mid-traffic, then traffic checked block by block and credit by
-       credit, and |reset_min| at the minimum lengths
+     - |resets|, ``core_rst_n`` and then ``pkt_rst_n`` alone for 20 ns in
+       mid-traffic, with the first beat after ``ing_credit_init`` taken in
+       the first cycle of ``ing_ready`` and every packet and credit checked
+       afterwards. |reset_min|, ``core_rst_n`` at four points of a beat's
+       crossing, the four resets together, ``pkt_rst_n`` at eight phases
+       after a beat and ``odu_rst_n`` at eight phases after a block, each
+       at its minimum length. In every run the switch model fails a credit
+       returned between a reset and ``ing_credit_init``.
    * - 7
      - A register port reset alone returned the clock select and calendar
        length to their O1 values while the core ran O0.
@@ -96,8 +116,10 @@ plusargs.
      - Live core settings are core-domain flops reset only by
        ``core_rst_n`` and written through the handshake. A length change
        takes effect at a multiframe boundary.
-     - |resets|, ``ahb_hresetn`` alone in mid-traffic in O0, with traffic
-       continuing unchanged
+     - |mode_swap|, ``ahb_hresetn`` for two cycles in mid-traffic in O0,
+       after which CONTROL, STATUS and CAL_LENGTH read unchanged and no
+       packet is lost, and |reset_min|, ``ahb_hresetn`` in each of six
+       cycles of a CAL_LENGTH read in flight
    * - 8
      - AHB-Lite releases reset synchronously and may start a transfer in the
        next cycle. A two-flop release synchronizer held the slave in reset,
@@ -105,8 +127,9 @@ plusargs.
      - serious
      - ``ahb_hresetn`` is used synchronously without a release
        synchronizer and is timed as an input.
-     - |resets|, a write and a read in the first ``hclk`` cycle after the
-       reset ends
+     - |resets|, a write in the first ``hclk`` cycle after ``ahb_hresetn``
+       of two and of three cycles, to IRQ_ENABLE and to CAL_LENGTH, which
+       must answer OKAY and read back
    * - 9
      - The select flops of the core clock mux stayed on ``clk_a`` and
        ``clk_b`` in scan shift, behind the test mux.
@@ -114,16 +137,17 @@ plusargs.
      - ``scan_clk`` is a third gated branch of the mux, and the clock pins of
        the select synchronizers take ``scan_clk`` in test mode.
      - scan shift simulation (own script) through every chain, the mux
-       flops included
+       flops included. Not yet run.
    * - 10
      - The S2 lookup was budgeted at 380 ps, but with the S1 register, the
        entry select and the fan-out of client ID bit 0 it came to about
        840 ps of 941 in LVT and missed in RVT.
      - serious
-     - The entry select moves to S1, and the client ID is registered in one
-       copy for each region of the flop tables, which brings S2 to 595 ps.
+     - The entry select moves to S1, and the client ID is decoded at S1
+       into a registered one-hot select, so each S2 lookup is an AND-OR
+       over the entries.
      - placed timing at SS kept in the run records, with the worst S1, S2
-       and S3 paths quoted
+       and S3 paths quoted. Not yet run.
    * - 11
      - Insertion from the north pin to the clock pin of calendar 1, 444 um
        away, came to about 400 ps in LVT against 350 ps.
@@ -133,7 +157,7 @@ plusargs.
        LVT flops, the test select is folded into the mux, and the tree is
        built with the wire resistance of M7.
      - own clock skew and insertion script on the routed design, in O1 and
-       O0
+       O0. Not yet run.
    * - 12
      - Throughput was to be measured with ``odu_clk`` faster than the core,
        which the power workload forbids. At the specified clocks the framer
@@ -141,34 +165,41 @@ plusargs.
      - serious
      - Performance counters, read through the register port, give the
        blocks per 1,000 core cycles in which the egress FIFO had room.
-     - |workload_o1| and |workload_o0|, with the figure
-       ``core_blocks_per_kcycle`` at least 995
+     - |workload_o1| and |workload_o0|, with ``core_blocks_per_kcycle`` at
+       least 995 over 4,000 ns in O1 (48 clients, packets of 1 to 2,000
+       bytes) and 6,000 ns in O0 (64-byte packets), and a block on every
+       ``odu_clk`` cycle with ``egr_ready`` high once the egress FIFO has
+       filled. |registers| checks that frozen counters hold still.
    * - 13
      - The east column was drawn 20 um wide for 20.33 um macros, and the
        address and read distances were shorter than the LEF pins give.
      - moderate
      - The east column starts at 83.67 um, halos are 2 um, and the distances
        come from the pin positions (215 and 158 um).
-     - floorplan check in CI, and placed timing of both paths
+     - floorplan check in CI, and placed timing of both paths. Not yet
+       run.
    * - 14
      - Feeding the IR check along every M9 strap reads under 1% whatever the
        pitch, so the check could not fail.
      - moderate
      - Sources are placed only at the bump landing points, on a 50 um grid
        for each rail with the rails offset by 25 um.
-     - ``signoff`` ir check with those sources, listed in the run record
+     - ``signoff`` ir check with those sources, listed in the run record.
+       Not yet run.
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.
 
 .. Testbench run names, defined only here
 
-.. |clients|     replace:: ``+test=clients``
-.. |overhead|    replace:: ``+test=overhead``
-.. |tails|       replace:: ``+test=tails``
-.. |window|      replace:: ``+test=window``
-.. |interleave|  replace:: ``+test=interleave``
-.. |resets|      replace:: ``+test=resets``
-.. |reset_min|   replace:: ``+test=reset_min``
-.. |workload_o1| replace:: ``+test=workload_o1``
-.. |workload_o0| replace:: ``+test=workload_o0``
+.. |clients|      replace:: ``+test=clients``
+.. |overhead|     replace:: ``+test=overhead``
+.. |known_answer| replace:: ``+test=known_answer``
+.. |window|       replace:: ``+test=window``
+.. |interleave|   replace:: ``+test=interleave``
+.. |resets|       replace:: ``+test=resets``
+.. |reset_min|    replace:: ``+test=reset_min``
+.. |mode_swap|    replace:: ``+test=mode_swap``
+.. |registers|    replace:: ``+test=registers``
+.. |workload_o1|  replace:: ``+test=workload_o1``
+.. |workload_o0|  replace:: ``+test=workload_o0``

@@ -248,7 +248,10 @@ so no beat is in flight when ``ing_ready`` is low. ``ing_ready`` is a
 registered output and serves as flow control only. It falls when the ingress
 FIFO has 8 or fewer free words, which covers the beats already in the input
 registers. It is low while the packet side or the core is in reset or
-clearing, and until one cycle after the credit initialization. A beat can be
+clearing, and until one cycle after the credit initialization. Because the
+resets pass through synchronizers, ``ing_ready`` can stay high for up to 2
+``pkt_clk`` edges after ``pkt_rst_n`` is asserted and for up to 6 after
+``core_rst_n`` is asserted. A beat can be
 dropped by the checks of the Prudhoe-MAP specification, section 7.1, but it
 is still transferred.
 
@@ -278,11 +281,12 @@ the output registers lets it be registered in the framer. Once the egress
 FIFO holds blocks, a block is transferred in every cycle in which
 ``egr_ready`` is high.
 
-``egr_valid`` is low while ``odu_rst_n`` or ``core_rst_n`` is asserted and
-until the egress FIFO flush is complete. A block transferred between the
-assertion of either reset and the fall of ``egr_valid`` belongs to the time
-before the reset. After a core reset the first block is position 0 with
-``egr_mfs`` set.
+``egr_valid`` falls within 2 ``odu_clk`` edges after ``odu_rst_n`` is
+asserted, and after ``core_rst_n`` once the flush handshake reaches the
+egress side. It stays low until the egress FIFO flush is complete. A block
+transferred between the assertion of either reset and the fall of
+``egr_valid`` belongs to the time before the reset. After a core reset the
+first block is position 0 with ``egr_mfs`` set.
 
 
 5 Register port
@@ -294,12 +298,13 @@ before the reset. After a core reset the first block is position 0 with
 The register port is a 32-bit AHB-Lite slave with word accesses only. A
 transfer starts when ``ahb_hsel`` and ``ahb_hready`` are high and
 ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait
-OKAY. ID, STATUS, IRQ_STATUS and IRQ_ENABLE live on ``hclk`` and answer with
-no wait state. Every other register and both memory windows are served by
-the core through a request and acknowledge handshake, and ``ahb_hreadyout``
-stays low until the core answers. The number of wait states is not fixed. It
-depends on the core clock, on a mux switch in progress and on the scheduler
-slot that a JUST access waits for.
+OKAY. Every transfer to a register or window has at least one wait state.
+ID, STATUS, IRQ_STATUS, IRQ_ENABLE and DROP_COUNT live on ``hclk`` and
+answer after one wait state. Every other register and both memory windows are served by the
+core through a request and acknowledge handshake, and ``ahb_hreadyout``
+stays low until the core answers. The number of wait states is then not
+fixed. It depends on the core clock, on a mux switch in progress and, for a
+CAL access, on a calendar swap at the multiframe boundary (section 6).
 
 An ERROR response takes two cycles, the first with ``ahb_hresp`` high and
 ``ahb_hreadyout`` low, the second with both high. A write that gets ERROR
@@ -307,7 +312,8 @@ changes nothing. The port answers ERROR in the following cases:
 
 * an address that is not in the register map,
 * ``ahb_hsize`` other than a word,
-* an access to a core-served register or window while STATUS bit 0 is 1,
+* an access to a core-served register or window while the core reset is
+  seen on ``hclk``,
 * an access still waiting for the core when ``core_rst_n`` is asserted.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
@@ -355,8 +361,8 @@ reset that sets it.
      - STATUS
      - RO
      - see fields
-     - 0 core in reset or clearing, 1 core clock on ``clk_b``, 2 mux
-       switching, 3 packet side ready
+     - 0 client state not ready (reset or clearing), 1 core clock on
+       ``clk_b``, 2 mux switching, 3 ``ing_ready`` as seen on ``hclk``
    * - 0x0014
      - IRQ_STATUS
      - RW1C
@@ -384,14 +390,16 @@ reset that sets it.
      - 31:0 blocks written to the egress FIFO
    * - 0x002C
      - PERF_CONTROL
-     - WO
+     - RW
      - 0x0, ``core_rst_n``
-     - 0 clear the three counters (1), 1 freeze (1) or run (0)
+     - 0 clear the three counters when written with 1 (reads 0), 1 freeze
+       (1) or run (0)
    * - 0x0030
      - DROP_COUNT
      - RO
      - 0x0, ``pkt_rst_n``
-     - 15:0 beats dropped by the ingress checks, saturating at 65,535
+     - 15:0 beats dropped by the ingress checks, saturating at 65,535,
+       read on ``hclk`` through a Gray-coded copy
    * - 0x1000 to 0x13FC
      - JUST[c]
      - RW
@@ -405,24 +413,26 @@ reset that sets it.
      - standby calendar entry e = (address - 0x8000) / 4, 8 assigned, 7:0
        client ID
 
-Write-only PERF_CONTROL reads 0. The performance counters are 32 bits wide,
-wrap at 2^32, and hold their values while frozen. Software freezes them
-before reading, so that the three values describe one interval. STATUS reads
-0x8 once every reset is released and the credit initialization has been
-sent. Bit 0 is 1 from the assertion of ``core_rst_n`` until the residue
-clear that follows it has finished. Bit 3 is 1 once the credit
-initialization after the last ``pkt_rst_n`` or ``core_rst_n`` has been sent.
+The performance counters are 32 bits wide, wrap at 2^32, and hold their
+values while frozen. Software freezes them before reading, so that the three
+values describe one interval. STATUS reads
+0x8 once every reset is released, the credit initialization has been sent
+and the ingress FIFO has room. Bit 0 is 1 from the assertion of
+``core_rst_n`` or ``pkt_rst_n`` until the residue clear and the flushes of
+the crossings that follow it have finished. Bit 3 follows ``ing_ready``, so
+it also falls with flow control.
 STATUS bits reach ``hclk`` through synchronizers and lag the core by a few
 ``hclk`` cycles.
 
 An IRQ_STATUS bit is set when its event reaches ``hclk``: swap done when a
-swap takes effect, beat dropped at each dropped beat, and mode change done
+swap takes effect, beat dropped at each change of the drop count (a clear
+by ``pkt_rst_n`` included, and none once the count has saturated), and mode change done
 when a mux switch completes. ``ahb_irq`` is high while any bit set in
 IRQ_STATUS is also set in IRQ_ENABLE. An event that occurs while
 ``ahb_hresetn`` is asserted is not recorded.
 
-A JUST access takes one scheduler cycle. The JUST window holds all 256
-entries and the CAL window all 8,192, whatever the value of ``CLIENTS``.
+The JUST window holds all 256 entries and the CAL window all 8,192, whatever
+the value of ``CLIENTS``.
 
 
 6 Requests that meet
@@ -439,26 +449,33 @@ so.
    * - Requests
      - Outcome
    * - JUST access against traffic on the 256x32
-     - The access takes one scheduler cycle, in which S0 issues no position,
-       and uses the 256x32 when that empty cycle reaches S2. Positions issued
-       before the empty cycle read the old entry, and positions issued after
-       it read the new one.
+     - A read and a write alike take one S0 cycle, in which S0 issues no
+       position, and use the 256x32 when that empty cycle reaches S2.
+       Positions issued before the empty cycle read the old entry, and
+       positions issued after it read the new one.
    * - CAL access against traffic
      - No conflict. The window reaches only the standby macro, which traffic
        never reads. An access served before a pending swap takes effect goes
        to the macro that is about to become active, so software waits until
        CAL_SWAP shows no swap pending before it writes the new standby.
+   * - CAL access against a swap at the boundary
+     - An access does not start while a pending swap waits at the boundary
+       for position 0 to be issued, which takes at most 4 core cycles while
+       the egress FIFO has room. Position 0 with a pending swap is not
+       issued while an access is in progress, so an access never spans a
+       swap.
    * - Bank read against bank write
      - The read has priority. The write waits in the bank's holding register
        and counts in the client's fill. A read that matches the holding
        register takes the block from it and the pending write is dropped. No
        block is lost or reordered.
    * - Closing block against a new beat of the same client
-     - A closing block is chosen only when no beat of the client is in the
-       encapsulator or at the FIFO head. A beat that arrives after that
-       decision is held by the residue arbiter until the closing block's
-       write-back is done, so the null frame precedes the new packet in the
-       client's stream.
+     - A closing block is chosen only for a tail that ends a frame, when no
+       beat or block of the client is between the encapsulator's input and
+       the banks and the encapsulator can take the close. A beat that
+       reaches the encapsulator after that decision is held until the
+       closing step is done, so the null frame precedes the new packet in
+       the client's stream.
    * - Overhead slots against count increments
      - Each slot reads and clears its counts at S3 in pipeline order.
        Positions ahead of the slot count into the multiframe that ended, and
@@ -480,7 +497,7 @@ so.
        independently, so the order of the two writes is free.
    * - AHB access while the core is in reset
      - Core-served registers and windows answer ERROR and change nothing.
-       ID, STATUS, IRQ_STATUS and IRQ_ENABLE answer normally.
+       ID, STATUS, IRQ_STATUS, IRQ_ENABLE and DROP_COUNT answer normally.
    * - Interrupt event against a write of 1 to its bit
      - The bit stays set.
    * - PERF_CONTROL clear against a counted event

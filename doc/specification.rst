@@ -71,7 +71,9 @@ and one OR gate combines the three. The enable of each functional branch
 passes through a two-flop synchronizer clocked on the falling edge of its
 own clock, with the other branch's synchronized enable fed back, so one gate
 closes before the other opens. The select is the MODE bit of the CONTROL
-register, held in a core-domain flop. While ``test_mode`` is 1 both
+register, held in a core-domain flop and gated by the synchronized core
+reset, so the select returns to ``clk_a`` as soon as ``core_rst_n`` is
+asserted, before the core flops are cleared. While ``test_mode`` is 1 both
 functional gates are closed, the scan gate is open, and the clock pins of
 the four select flops take ``scan_clk`` so that they shift with their chain.
 In a switch in either direction, no high or low phase at the mux output is
@@ -118,34 +120,61 @@ one domain alone does.
      - Effect when asserted alone
    * - ``core_rst_n``
      - 16 ns
-     - Clears all core state (client buffer pointers and fills, holding
-       registers, accumulators, data counts, settings, active calendar
-       index, calendar position and performance counters), flushes both
-       sides of the ingress and egress FIFOs and the credit crossing, and
-       clears the residue table by writing all 256 entries in 256 core
-       cycles. MODE returns to 0, so the core clock returns to ``clk_a``.
-       The credit initialization of section 7.4 follows. The first block on
-       the egress link afterwards is position 0 with ``egr_mfs`` set.
+     - Clears all core state (client arrival and read counts, holding
+       registers, credit merge queue, accumulators, data counts, settings,
+       active calendar index, calendar position and performance counters),
+       flushes both sides of the ingress and egress FIFOs and the credit
+       crossing, clears the egress link, and clears the residue table by
+       writing all 256 entries in 256 core cycles. MODE returns to 0, and
+       the core clock returns to ``clk_a`` at once (section 2). The credit
+       initialization of section 7.4 follows. The first block on the egress
+       link afterwards is position 0 with ``egr_mfs`` set.
    * - ``pkt_rst_n``
      - 16 ns
      - Clears the ingress link and its credit copies, and flushes the
        ingress FIFO and the credit crossing. The core clears the client
-       buffer (pointers, fills, holding registers), the residue table and
-       tail state, the accumulators and the pending credits. The settings,
-       the calendar position and the data counts of the current multiframe
-       are kept, and positions of emptied clients become stuff. The credit
-       initialization follows.
+       buffer (arrival and read counts, holding registers, credit merge
+       queue), the residue table and tail flags, and the accumulators. The
+       settings, the calendar position and the data counts of the current
+       multiframe are kept, and positions of emptied clients become stuff.
+       The credit initialization follows.
    * - ``odu_rst_n``
      - 16 ns
-     - Flushes the egress FIFO and the egress link. Blocks in them are lost
-       (they were already credited and counted). The core keeps running
-       and issues no position while the flush is in progress.
+     - Flushes the egress FIFO and clears the egress link. Blocks in them
+       are lost (they were already credited and counted). The core keeps
+       running. The egress FIFO reports itself full while it flushes, so S0
+       issues no position, and blocks already between S1 and the FIFO write
+       are dropped.
    * - ``ahb_hresetn``
      - 2 ``hclk`` cycles
      - Resets the register port only (interrupt registers and the
        handshake state). The core settings are unchanged, and a core access
        in progress completes in the core or not at all. A transfer in the
        first ``hclk`` cycle after the reset ends is served.
+
+A packet starts when its first beat is accepted. The far end may lose
+packets after a reset only as given in the following table, which is the
+allowance that the testbench applies. The boundary of ``pkt_rst_n`` is
+the ``ing_credit_init`` pulse, and the boundary of ``odu_rst_n`` is the first
+block with ``egr_mfs`` after the egress flush.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Loss allowed at the far end
+   * - ``ahb_hresetn``
+     - None.
+   * - ``pkt_rst_n``, ``odu_rst_n``
+     - Packets that started before the boundary may be lost, and at most
+       one of them per client may arrive cut short. One packet that starts
+       after the boundary may be lost while the far-end descrambler
+       resynchronizes over 43 bits.
+   * - ``core_rst_n``
+     - Packets that started before the reset may be lost. The core
+       restarts every client stream with a cleared scrambler at the first
+       multiframe after the reset, and nothing sent after that is lost.
 
 
 4 Units and pipeline
@@ -173,11 +202,12 @@ synchronizers sit behind wrappers (``ram_*``, ``clk_gate``, ``sync_2ff``,
    * - ``gfp_encap``
      - core
      - GFP-F headers and scrambling, repacking into blocks, residue
-       read-modify-write in the 256x128 residue table, closing blocks
+       read-modify-write in the 256x128 residue table with a write-back
+       queue, closing blocks
    * - ``client_buf``
      - core
-     - Four 256x128 banks, pointers and fills in flops, bank write holding
-       registers, credit generation
+     - Four 256x128 banks, arrival and read counts in flops, bank write
+       holding registers, tail check, credit merge queue
    * - ``cal_sched``
      - core
      - Position counter, active and standby calendars in two 2048x39
@@ -214,9 +244,10 @@ through the stages below.
 Stage Work
 ===== =======================================================================
 S0    position counter, calendar word address (one read per four positions)
-S1    calendar read, active calendar and entry select, client ID registered
-      in one copy for each region of the flop tables
-S2    256x32 read issued, accumulator, fill and pointers looked up
+S1    calendar read, active calendar and entry select, client ID decoded
+      into a one-hot select and registered
+S2    256x32 read issued, accumulator, data count, arrival and read counts
+      and tail flag looked up through the one-hot select
 S3    12-bit fill add, threshold compare and bypass mux in one cycle, data
       or stuff decision, overhead slots read and clear their counts
 S4    bank read issued for data, or residue read for a closing block
@@ -227,14 +258,16 @@ S7    egress FIFO write
 
 S0 to S7 take 8 core cycles, so a block reaches the egress FIFO within the
 framer's lead of 10 core cycles, with two cycles left for wire stages. An
-assertion in the RTL checks the 10-cycle bound on every block. The S3 bypass
-forwards the accumulator, data count, fill and read pointer to the next
-cycle, so a client can take back-to-back positions.
+assertion in the RTL checks the 10-cycle bound on every block. The flop
+tables are written one cycle after S3, and S3 takes the accumulator, data
+count and buffer reads of the two positions ahead of it from their pipeline
+registers, so a client can take back-to-back positions.
 
 S0 issues a position only when the egress FIFO, as seen from its write side,
 has room for the blocks already in flight plus one. A cycle in which this
-stops the issue is a held cycle. A cycle in which the register port uses the
-256x32 issues no position either.
+stops the issue is a held cycle. A JUST window access, read or write, takes
+one S0 cycle in which no position is issued, and position 0 can wait for a
+calendar window access as given in the Prudhoe-MAP interface, section 6.
 
 
 5 Memories
@@ -417,8 +450,9 @@ Bits      Content
 After a clear every byte is 0, R is 0 and K is 15. The current client's word
 stays in a working register for a whole burst, so the single-port table sees
 one read and one write-back per burst. The next client's word is read one
-cycle ahead from the FIFO output, and a write-back still pending is bypassed
-when the same client returns.
+cycle ahead from the FIFO output. A word leaving the working register waits
+for its write-back in a queue of 4 entries, and a word still in the queue is
+bypassed when the same client returns.
 
 8.2 History rule
 ----------------
@@ -432,13 +466,22 @@ way that gives the same bits.
 8.3 Packet tails and the closing block
 --------------------------------------
 
-A client has a pending tail when R is above 0. Without further action those
-bytes would wait for the client's next packet. At a data position of client
-c with an empty buffer (no block in a bank or holding register), a pending
-tail and no beat of c in the encapsulator or at the FIFO head, the block is
-built from the residue instead of a bank. It carries the R tail bytes
-followed by a null frame. With L = 16 - R, the null frame is L bytes long
-when L is 8 or more, and L + 8 bytes long when L is 1 to 7.
+A client has a closable tail when R is above 0 and the last byte written to
+its stream ends a frame, that is after an end-of-packet beat or a closing
+block. A packet in progress is never closed. Without further action the
+tail bytes would wait for the client's next packet. A position of client c
+can carry a closing block when all of the following hold:
+
+* c has a closable tail,
+* the buffer of c is empty (no block in a bank or holding register),
+* no beat or block of c is between the encapsulator's input and the banks,
+  and no earlier closing block of c is still in the pipeline,
+* the encapsulator can take a close (``close_ready``).
+
+When the buffer is empty and any of these fails, the position is stuffed.
+The closing block is built from the residue instead of a bank. It carries the R
+tail bytes followed by a null frame. With L = 16 - R, the null frame is L
+bytes long when L is 8 or more, and L + 8 bytes long when L is 1 to 7.
 
 With a frame of L bytes the block ends exactly at the frame end and R
 becomes 0. With L + 8 bytes the last 8 bytes of the null frame stay in the
@@ -450,26 +493,42 @@ would be an idle frame without a payload area, which the history rule of
 section 8.2 does not allow.
 
 A closing block takes no bank slot, so it needs and returns no credit, and it
-counts as a data block in the client's data count. The closing request
-passes through the encapsulator's residue arbiter, which holds that client's
-beats until the residue write-back is done. As a result, a packet's last
-byte leaves the mapper within the client's next F + 2 data positions after
-the packet's last beat is accepted, where F is the fill of the client's
-buffer at that time (at most 4).
+counts as a data block in the client's data count. The encapsulator serves a
+close with one residue read, which yields only to the residue clear, one
+closing step, and a write of the result to the working register or to the
+write-back queue. A beat of the same client that reaches the encapsulator
+meanwhile is held until the closing step is done. ``close_ready`` is low
+during the residue clear and while the write-back queue has no room for
+another close. As a result, a packet's last byte leaves the mapper within
+the client's next F + 2 data positions after the packet's last beat is
+accepted, where F is the fill of the client's buffer at that time (at most
+4).
 
 8.4 Client buffer
 -----------------
 
 Block k of client c, counted since the last clear, lives in bank k mod 4 at
-address c. Each client has a 2-bit write pointer, a 2-bit read pointer and a
-fill of 0 to 4 in flops. Every bank is single port, and a read has priority.
-A write that meets a read of its bank waits in that bank's one-block holding
-register, and the encapsulator stalls only when the holding register of the
-bank that it needs is full. A block counts in the fill once it is in its
-bank or in a holding register, because a later block of the same client can
-reach its own bank first. A read compares its bank and address with that
-bank's holding register, takes the block from the register on a match and
-drops the pending write.
+address c. Each client has a 3-bit arrival count and a 3-bit read count in
+flops. The read pointer is the read count modulo 4, the write bank is the
+arrival count modulo 4, and the fill is the arrival count minus the read
+count modulo 8. The counts are looked up at S2 through the one-hot select
+of section 4.
+
+Every bank is single port, and a read has priority. Every block enters its
+bank's one-block holding register, which drains into the bank in any cycle
+without a read of that bank, and the encapsulator stalls only when the
+holding register of the bank that it needs is full and cannot drain. A
+block is counted as arrived once it is in its holding register, because a
+later block of the same client can reach its own bank first. A read
+compares its bank and address with that bank's holding register, takes the
+block from the register on a match and drops the pending write.
+
+Credits for the switch are collected in a merge queue of 8 entries ahead of
+the credit crossing. A bank read at S4 adds one credit and a return from the
+encapsulator adds up to two, and one credit leaves per cycle. Pending
+credits are the entries held plus a bank read at S4. The encapsulator's
+returns are taken only while at most 4 credits are pending, so a read
+decided at S3 always finds an entry free.
 
 
 9 Scheduling
@@ -484,11 +543,12 @@ bits 7:0 hold the client ID. Word w of the 2048x39 macro holds entries 4w to
 with 0. An entry that is unassigned or holds an ID at or above ``CLIENTS``
 gives a stuff block.
 
-The calendar length N is set in CAL_LENGTH (1 to 8,192, 7,680 after reset,
-3,840 for O0). A multiframe is positions 0 to N - 1 followed by 16 overhead
-slots, N + 16 blocks in all. Position p uses entry p of the active calendar.
-``egr_mfs`` marks the block of position 0. A new N takes effect at the next
-multiframe boundary, and so does a calendar swap (section 10.2).
+The calendar length N is set in the 13-bit CAL_LENGTH field, where 0 stands
+for 8,192 (7,680 after reset, 3,840 for O0). A multiframe is positions 0 to
+N - 1 followed by 16 overhead slots, N + 16 blocks in all. Position p uses
+entry p of the active calendar. ``egr_mfs`` marks the block of position 0.
+A new N takes effect at the next multiframe boundary, and so does a
+calendar swap (section 10.2).
 
 9.2 Window rule
 ---------------
@@ -497,10 +557,23 @@ The four-block buffer carries a burst of four positions, not a credit round
 trip. A client is therefore given at most four positions in any window of
 W consecutive positions, with W set from the measured credit round trip so
 that the block freed at a client's first position of a window is replaced
-before its fifth. W is 16. The measured credit round trip is not yet recorded, and the
-estimate is about 19 core cycles, or about 11 positions at the framer's rate
-in O1. A calendar that breaks the rule loses rate to
-stuffing but no data.
+before its fifth. W is 24. The port traces of the testbench put the credit
+refill round trip at 25 to 28 ns, which is about 27 core cycles or 16 to 18
+positions at the framer's rate in O1. A start-of-packet beat also needs
+three credits in hand, two for itself and one for the second beat of its
+burst. The window run of the testbench was repeated at the limit of the
+rule for several values of W with the RTL of this release, with the
+results below.
+
+============ ==================
+W            Seeds failed
+============ ==================
+16, 17, 18   2 to 3 of 10 each
+20           8 of 16
+24, 32       0 of 12
+============ ==================
+
+A calendar that breaks the rule loses rate to stuffing but no data.
 
 9.3 Justification decision
 --------------------------
@@ -512,20 +585,27 @@ because a single-port 256x32 cannot be read and written in one cycle at one
 position per cycle. At each occurrence of an assigned client c below
 ``CLIENTS``, S3 decides as follows:
 
-* avail is true when the fill of c is above 0 or c has a closable tail
-  (section 8.3),
-* room is true when the credit return FIFO (16 entries) is not full,
+* avail is true when the fill of c is above 0 or the position can carry a
+  closing block (section 8.3),
+* room is true when at most 5 credits are pending in the credit merge queue
+  (section 8.4),
 * sum is the accumulator plus the fill of c, saturated at 4,095,
 * the position carries data when the enable is set, avail and room are true,
-  and sum is at least the threshold.
+  and sum is at least the threshold or the block is a closing block.
 
-On data, the accumulator takes sum minus the threshold, the count is
-increased by 1 (modulo 256), and the block is a buffer read when the fill is
-above 0 or else a closing block. On stuff, the accumulator takes sum when the
-enable is set and 0 otherwise. A threshold of 0 gives data whenever a block
-is available. Disabled and unassigned positions give stuff blocks. While
-CONTROL.ENABLE is 0 every position is a stuff block, the counts stay 0 and
-the calendar content is not used.
+A closing block is taken whatever the threshold, because with an empty
+buffer the sum never grows and the tail would wait forever. On data, the
+accumulator takes sum minus the threshold, or 0 where sum is below the
+threshold, the count is increased by 1 (modulo 256), and the block is a
+buffer read when the fill is above 0 or else a closing block. On stuff, the
+accumulator takes sum when the enable is set and 0 otherwise. A threshold of
+0 gives data whenever a block is available. Disabled and unassigned
+positions give stuff blocks.
+
+While CONTROL.ENABLE is 0 every position is treated as unassigned. It gives
+a stuff block and changes no state, so the accumulators, the data counts
+and the read counts stay as they are, and the calendar content is not
+used. The overhead slots still read and clear the counts.
 
 A client is placed in one container, so its count reaches at most 240. The
 256x32 is not cleared by any reset, so every entry that a calendar uses must
@@ -777,7 +857,8 @@ This specification and a reference model of the mapping come before the RTL.
 The self-checking top-level testbench is written from the specification and
 compares the egress stream, the credits and the overhead counts with the
 model block by block. Every run checks the overhead counts of every
-multiframe. The runs cover the following:
+multiframe, and packets lost after a reset against the allowance of
+section 3. The runs cover the following:
 
 * sustained workloads in O1 at the specified clocks and in O0, which print
   the blocks written per 1,000 core cycles in which the egress FIFO had room
