@@ -19,7 +19,7 @@ export BUILD_DIR NUM_CORES
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place report early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
+.PHONY: all synth floorplan place report image check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
 all: report
 
 # -----------------------------------------------------------------------------
@@ -62,12 +62,18 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 # Floorplan, pins and power grid
 # -----------------------------------------------------------------------------
 
-# Each stage runs one script on the last stage's database
+# A constraint that matches nothing is only a warning to OpenSTA, so each
+# stage's log is searched for it.
+UNMATCHED   := WARNING STA-[0-9]+.*(not found|no matches)
+
+# Each stage runs one script on the last stage's database. Stages that time
+# the design also take the constraints into their stamp.
 define stage
-$(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(SDC_FILES)))
+$(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4)))
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+	! grep -E '$(UNMATCHED)' $(LOGS)/$(1).log
 endef
 
 $(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,floorplan))
@@ -83,34 +89,50 @@ floorplan: $(BUILD_DIR)/2_3_pdn.odb
 $(eval $(call stage,3_1_scan,$(BUILD_DIR)/2_3_pdn.odb,scan_insert))
 $(eval $(call stage,3_2_global,$(BUILD_DIR)/3_1_scan.odb,global_place))
 $(eval $(call stage,3_3_stitched,$(BUILD_DIR)/3_2_global.odb,scan_stitch))
-$(eval $(call stage,3_4_placed,$(BUILD_DIR)/3_3_stitched.odb,detail_place))
+$(eval $(call stage,3_4_repaired,$(BUILD_DIR)/3_3_stitched.odb,detail_place,$(SDC_FILES)))
+$(eval $(call stage,3_5_placed,$(BUILD_DIR)/3_4_repaired.odb,repair_timing,$(SDC_FILES)))
 
-place: $(BUILD_DIR)/3_4_placed.odb
+place: $(BUILD_DIR)/3_5_placed.odb
 
 # -----------------------------------------------------------------------------
 # Reports and checks
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,report,$(BUILD_DIR)/3_4_placed.odb flow/scripts/setup.tcl flow/scripts/report_placed.tcl $(SDC_FILES)))
+$(eval $(call stamp,report,$(BUILD_DIR)/3_5_placed.odb flow/scripts/setup.tcl flow/scripts/checks.tcl flow/scripts/report_placed.tcl $(SDC_FILES)))
 
-# A constraint that matches nothing is only a warning to OpenSTA, so the log
-# is searched for it.
 report: $(REPORTS)/placed_o1_ss.rpt
 $(REPORTS)/placed_o1_ss.rpt: $(STAMPS)/report.sha
 	$(OPENROAD) flow/scripts/report_placed.tcl 2>&1 | tee $(LOGS)/report.log
-	! grep -E 'WARNING STA-[0-9]+.*(not found|no matches)' $(LOGS)/3_4_placed.log $(LOGS)/report.log
+	! grep -E '$(UNMATCHED)' $(LOGS)/report.log
 
-early: $(BUILD_DIR)/3_4_placed.odb
-	signoff run $(CONFIG) --early $(BUILD_DIR)/3_4_placed.odb
+# The checks below read the placed database unless CHECK_DB names another
+CHECK_DB    ?= $(BUILD_DIR)/3_5_placed.odb
+CHECK_STAGE := $(basename $(notdir $(CHECK_DB)))
+EARLY_OUT   ?= build/signoff_early
 
-check-floorplan: $(BUILD_DIR)/3_4_placed.odb
-	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+check-stage: $(CHECK_DB)
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/scripts/check_stage.tcl 2>&1 | tee $(LOGS)/check_$(CHECK_STAGE).log
+	! grep -E '$(UNMATCHED)' $(LOGS)/check_$(CHECK_STAGE).log
+
+early: $(CHECK_DB)
+	signoff run $(CONFIG) -j $(NUM_CORES) --early $(CHECK_DB) --out $(EARLY_OUT)
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The check must fail on a settings file that breaks the floorplan targets
-check-floorplan-negative: $(BUILD_DIR)/3_4_placed.odb
-	! FLOW_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl $(OPENROAD) flow/check_floorplan.tcl \
-	    > $(LOGS)/check_floorplan_negative.log 2>&1
+check-floorplan-negative: $(CHECK_DB)
+	! CHECK_DB=$(CHECK_DB) FLOW_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_negative.log 2>&1
 	grep -q 'FAIL  signal_layers M2-M9' $(LOGS)/check_floorplan_negative.log
+
+# Layout picture of the placed design, from its DEF through KLayout
+PYTHON_EXE ?= python3
+
+image: $(REPORTS)/3_5_placed.png
+$(REPORTS)/3_5_placed.png: $(BUILD_DIR)/3_5_placed.odb flow/scripts/layout_image.py
+	IMAGE_STAGE=3_5_placed $(OPENROAD) flow/scripts/write_def.tcl > $(LOGS)/image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/3_5_placed.def $@
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench
@@ -118,7 +140,19 @@ bench:
 signoff:
 	signoff run $(CONFIG)
 
-ci: bench report early check-floorplan check-floorplan-negative
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The flow stops at the stitched chains after global placement, and the
+# checks and early sign-off read that database.
+CI_DB := $(BUILD_DIR)/3_3_stitched.odb
+
+ci:
+	python3 -m pytest -q tests
+	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/signoff_ci_bench
+	$(MAKE) check-stage early check-floorplan check-floorplan-negative \
+	    CHECK_DB=$(CI_DB) EARLY_OUT=build/signoff_ci_early
 
 clean:
 	rm -rf $(BUILD_DIR)

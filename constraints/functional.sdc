@@ -12,8 +12,9 @@ create_clock -name pkt_clk -period 1280     [get_ports pkt_clk]
 create_clock -name odu_clk -period $odu_clk_period [get_ports odu_clk]
 create_clock -name hclk    -period 4000     [get_ports hclk]
 
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps
 foreach clock [all_clocks] {
-    set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
+    set_clock_uncertainty -setup [expr {ceil(0.3 * [get_property $clock period]) / 10.0}] $clock
     set_clock_uncertainty -hold 8 $clock
 }
 
@@ -23,10 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Core clock mux
 # The branch of the source that the mode leaves off is held low at its OR
-# gate input, so the core tree carries only the mode's clock. Both select
-# synchronizers stay timed on their own clocks.
+# gate input. OpenSTA builds its clock network without case analysis, so the
+# idle clock would still reach every core register through that input: the
+# arc is disabled as well, and the core tree carries only the mode's clock.
+# Both select synchronizers stay timed on their own clocks.
 set idle_branch [expr {$core_source eq "clk_a" ? "B" : "A"}]
 set_case_analysis 0 [get_pins u_core_clk_mux/u_merge/$idle_branch]
+set_disable_timing -from $idle_branch -to Y [get_cells u_core_clk_mux/u_merge]
 
 # Scan off. scan_clk is held low so that its gate and the test muxes pass
 # nothing, and the scan ports carry no path.
@@ -120,9 +124,9 @@ foreach {from to} $crossings {
 # are therefore bounded to one destination period, which still leaves a
 # period of margin over the synchronizer.
 set fifo_words [list \
-    u_cred_fifo/entry*     $core_source pkt_clk \
-    u_egr_fifo/side_mem*   $core_source odu_clk]
-foreach {words from to} $fifo_words {
+    u_cred_fifo/entry*    pkt_clk \
+    u_egr_fifo/side_mem*  odu_clk]
+foreach {words to} $fifo_words {
     set bound [get_property [get_clocks $to] period]
     set_max_delay -ignore_clock_latency $bound -from [get_cells $words] -to [get_clocks $to]
 }

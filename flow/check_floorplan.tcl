@@ -4,7 +4,8 @@
 
 set build    $::env(BUILD_DIR)
 set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/scripts/setup.tcl"}]
-read_db $build/3_4_placed.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_5_placed.odb"}]
+read_db $database
 
 set block    [ord::get_db_block]
 set failures 0
@@ -42,17 +43,34 @@ foreach inst [$block getInsts] {
 # Utilization
 # -----------------------------------------------------------------------------
 
-# 52% at the start, plus ten points for scan, taps and electrical repair
-set utilization_limit 0.62
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+# Cells, taps and macros over the core
+proc utilization {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    return [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
 }
-set utilization [expr {$area / (($core_right - $core_left) * ($core_high - $core_low))}]
-puts [format "utilization  %.3f  (limit %.2f)" $utilization $utilization_limit]
-if {$utilization > $utilization_limit} {
-    fail [format "utilization %.3f over %.2f" $utilization $utilization_limit]
+
+# The outline is sized for 52% on the synthesized netlist, which the floorplan
+# database holds before scan and repair.
+set start_target 0.52
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build/2_1_floorplan.odb
+set start [utilization [[$start_db getChip] getBlock]]
+puts [format "start utilization   %.3f  (target %.2f)" $start $start_target]
+if {abs($start - $start_target) > 0.01} {
+    fail [format "start utilization %.3f is not %.2f" $start $start_target]
+}
+
+# Scan flops, the scan enable tree and repair may add ten points
+set placed_limit [expr {$start_target + 0.10}]
+set placed [utilization $block]
+puts [format "placed utilization  %.3f  (limit %.2f)" $placed $placed_limit]
+if {$placed > $placed_limit} {
+    fail [format "placed utilization %.3f over %.2f" $placed $placed_limit]
 }
 
 # -----------------------------------------------------------------------------
@@ -60,7 +78,8 @@ if {$utilization > $utilization_limit} {
 # -----------------------------------------------------------------------------
 
 # Columns in core x, and each macro's column, orientation and rank from north
-set columns {west {0 20} centre {33 56} east {83 104.2}}
+set core_width [expr {$core_right - $core_left}]
+set columns [list west {0 20} centre {33 56} east [list [expr {$core_width - 21.33}] [expr {$core_width + 0.2}]]]
 set expected {
     u_gfp_encap/u_residue/u_mem  west   MY   0
     u_ing_fifo/u_ram0/u_mem      west   MY   1
@@ -250,7 +269,7 @@ proc clock_domain {inst} {
     return $domain
 }
 
-# Walk back from a clock net through buffers to its port or the core mux
+# Walk back from a clock net through buffers to its port or clock mux
 proc trace_clock {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -259,7 +278,12 @@ proc trace_clock {net} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "NULL"} break
-        if {[string match u_core_clk_mux/* [$driver getName]]} { return core }
+        switch -glob -- [$driver getName] {
+            u_core_clk_mux/* { return core }
+            u_pkt_clk_mux/*  { return pkt_clk }
+            u_odu_clk_mux/*  { return odu_clk }
+            u_hclk_mux/*     { return hclk }
+        }
         set net NULL
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }

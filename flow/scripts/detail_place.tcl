@@ -5,13 +5,22 @@
 source flow/scripts/setup.tcl
 load_design 3_3_stitched
 
+# Slew, capacitance and fanout
+# test_se is held at 0 in the functional modes, and a net under case analysis
+# is not repaired, so the case analysis is lifted here to buffer its tree.
+unset_case_analysis [get_ports test_se]
 estimate_parasitics -placement
 repair_design
+report_design_area
 
+# Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the new buffers
+global_connect
+
 estimate_parasitics -placement
 report_design_area
-write_db $build/3_4_placed.odb
+write_db $build/3_4_repaired.odb

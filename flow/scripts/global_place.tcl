@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : wirelength-driven global placement
 # =============================================================================
 
 source flow/scripts/setup.tcl
@@ -21,7 +21,10 @@ foreach row [$block getRows] {
 set density [expr {max(0.55, $cell_area / $row_area + 0.10)}]
 puts [format "global_place: rows %.0f um2, cells %.0f um2, target density %.2f" $row_area $cell_area $density]
 
-global_placement -timing_driven -routability_driven -density $density
+# Timing and routability modes are left off. On 80,000 cells their repair
+# passes inside the placer took over 15 minutes, and timing is repaired after
+# the chains are stitched.
+global_placement -density $density
 
 estimate_parasitics -placement
 report_design_area

@@ -39,7 +39,7 @@ set_io_pin_constraint -region [beside right u_egr_fifo/u_ram*/u_mem] \
 # enter at the corners nearest their FIFOs.
 set_io_pin_constraint -region top:55-58   -pin_names [get_ports {clk_a clk_b scan_clk}]
 set_io_pin_constraint -region top:3-9     -pin_names [get_ports {pkt_clk pkt_rst_n}]
-set_io_pin_constraint -region top:99-105  -pin_names [get_ports {odu_clk odu_rst_n}]
+set_io_pin_constraint -region top:106-112 -pin_names [get_ports {odu_clk odu_rst_n}]
 set_io_pin_constraint -region top:12-36   -pin_names [get_ports {hclk ahb_*}]
 set_io_pin_constraint -region top:60-84   -pin_names [get_ports {core_rst_n test_*}]
 

@@ -3,35 +3,14 @@
 # =============================================================================
 
 source flow/scripts/setup.tcl
-load_design 3_4_placed
+source flow/scripts/checks.tcl
+load_design 3_5_placed
 estimate_parasitics -placement
 
 set block  [ord::get_db_block]
 set output $build/reports/placed_o1_ss.rpt
 
-# -----------------------------------------------------------------------------
-# Flow checks
-# -----------------------------------------------------------------------------
-
-# Unconstrained endpoints, unclocked or doubly clocked registers and loops.
-# Port delays are left to sign-off, since the resets have none by design.
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
-    error "report_placed: the constraints leave paths untimed"
-}
-
-# Every supply pin on its net
-set floating 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            sta::report_line "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
-            incr floating
-        }
-    }
-}
-if {$floating} {
-    error "report_placed: $floating supply pins unconnected"
-}
+check_stage report_placed
 
 # -----------------------------------------------------------------------------
 # Timing
@@ -39,14 +18,15 @@ if {$floating} {
 
 set fields {slew cap input_pins fanout}
 
-# The stages named after the pipeline, from the registers or macros that
-# start them
-set stages {
-    "S1 calendar read"           {u_cal_sched/u_cal*/u_mem}
-    "S2 flop-table lookup"       {u_client_buf/id_* u_just_eng/id_*}
-    "S3 justification decision"  {u_just_eng/u_state/u_mem}
-    "S5 bank read data"          {u_client_buf/u_bank*/u_mem}
-}
+# Pipeline stages, each from its launching registers or macros to its
+# capturing registers
+set client_ids   {u_just_eng/id_state* u_just_eng/id_select* u_client_buf/id_pipe* u_client_buf/id_select*}
+set select_flops {u_just_eng/id_select* u_client_buf/id_select*}
+set stages [list \
+    "S1 calendar read to client ID"   {u_cal_sched/u_cal*/u_mem}    $client_ids \
+    "S2 flop-table lookup"            $select_flops                 {} \
+    "S3 256x32 read to the decision"  {u_just_eng/u_state/u_mem}    {} \
+    "S5 bank read data to S6"         {u_client_buf/u_bank*/u_mem}  {}]
 
 report_wns
 report_tns
@@ -61,16 +41,21 @@ report_tns
 report_worst_slack -min
 sta::report_line ""
 sta::report_line "Worst paths"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -fields $fields -digits 1
-foreach {title patterns} $stages {
+foreach {title from to} $stages {
     sta::report_line ""
     sta::report_line "Stage $title"
-    report_checks -path_delay max -from [get_cells $patterns] -fields $fields -digits 1
+    if {[llength $to]} {
+        report_checks -path_delay max -from [get_cells $from] -to [get_cells $to] -fields $fields -digits 1
+    } else {
+        report_checks -path_delay max -from [get_cells $from] -fields $fields -digits 1
+    }
 }
 sta::report_line ""
 sta::report_line "Hold, ideal clocks"
-report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -fields $fields -digits 1
 sta::redirect_file_end
 
 # Cells and area by unit, macros apart

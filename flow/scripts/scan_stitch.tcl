@@ -28,7 +28,7 @@ proc clock_domain {inst} {
     return $domain
 }
 
-# Walk back from a clock net through buffers to its port or the core mux
+# Walk back from a clock net through buffers to its port or clock mux
 proc trace_clock {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -39,7 +39,12 @@ proc trace_clock {net} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "NULL"} break
-        if {[string match u_core_clk_mux/* [$driver getName]]} { return core }
+        switch -glob -- [$driver getName] {
+            u_core_clk_mux/* { return core }
+            u_pkt_clk_mux/*  { return pkt_clk }
+            u_odu_clk_mux/*  { return odu_clk }
+            u_hclk_mux/*     { return hclk }
+        }
         set net NULL
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
@@ -109,7 +114,7 @@ dict for {domain members} $flops {
         lappend keyed [list $row $along $inst]
     }
     set walk {}
-    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
         lappend walk [lindex $entry 2]
     }
     set count  [dict get $share $domain]
@@ -189,7 +194,7 @@ proc buffer_groups {sinks size master prefix} {
         set group [lrange $sinks $first [expr {$first + $size - 1}]]
         set name ${prefix}_[llength $buffers]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_output]
         [$buffer findITerm Y] connect $net
         set x 0
         set y 0
@@ -279,4 +284,10 @@ foreach branch $branches {
 puts "scan_stitch: [llength $leaves] leaf and [llength $branches] branch buffers on test_se"
 
 global_connect
+
+# Legal placement, so that the chains and the buffers added here keep out of
+# the macro halos before repair
+detailed_placement
+check_placement -verbose
+
 write_db $build/3_3_stitched.odb
