@@ -91,7 +91,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/gfp_single_packets.hex"
+      "tests/cases/gfp_single_packets.hex",
+      "tests/cases/justify_known_answer.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 30,
@@ -106,7 +107,8 @@
       "+test=overhead +seed=8",
       "+test=window +seed=9",
       "+test=interleave +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=all_clients +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -236,6 +236,19 @@ def justify(acc, fill, closable, room, enable, threshold):
     return False, total if enable else 0
 
 
+def justify_sequence(threshold, enable, occurrences, fill=4):
+    """Decisions at a client's occurrences, from a cleared accumulator and a
+    buffer of fill blocks with no tail behind it."""
+    acc = 0
+    decisions = []
+    for _ in range(occurrences):
+        data, acc = justify(acc, fill, False, True, enable, threshold)
+        decisions.append(data)
+        if data:
+            fill -= 1
+    return decisions
+
+
 def overhead_blocks(counts, clients=256):
     blocks = []
     for slot in range(OVERHEAD_SLOTS):
@@ -277,6 +290,25 @@ def single_packet_cases(seed=SINGLE_SEED):
     return cases
 
 
+JUSTIFY_CLIENTS = 256
+JUSTIFY_OCCURRENCES = 40
+
+
+def justify_setting(client):
+    """Enable and threshold of a client in the justification known answer."""
+    enable = client % 29 != 13
+    return enable, (client * 7) % 19
+
+
+def justify_cases():
+    cases = []
+    for client in range(JUSTIFY_CLIENTS):
+        enable, threshold = justify_setting(client)
+        decisions = justify_sequence(threshold, enable, JUSTIFY_OCCURRENCES)
+        cases.append((enable, threshold, decisions))
+    return cases
+
+
 def hex_word(data):
     return data.hex().upper().rjust(32, "0")
 
@@ -302,6 +334,22 @@ def write_single_vectors(path, command):
     return len(lines)
 
 
+def write_justify_vectors(path, command):
+    cases = justify_cases()
+    lines = ["// Generated file, do not edit. Written by: " + command,
+             "// Word 0 holds {occurrences, clients} in bits [31:16] and [15:0]. Word",
+             "// 1 + c holds client c: threshold in [127:112], enable in [96], and the",
+             "// decision at each occurrence in [63:0] (1 data, 0 stuff, occurrence 0",
+             "// at bit 0), for a buffer of four blocks and a cleared accumulator."]
+    lines.append(hex_word(((JUSTIFY_OCCURRENCES << 16) | JUSTIFY_CLIENTS).to_bytes(16, "big")))
+    for enable, threshold, decisions in cases:
+        bits = sum(1 << i for i, data in enumerate(decisions) if data)
+        word = (threshold << 112) | (int(enable) << 96) | bits
+        lines.append(hex_word(word.to_bytes(16, "big")))
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return len(lines)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Prudhoe-MAP reference model")
     sub = parser.add_subparsers(dest="command", required=True)
@@ -315,6 +363,8 @@ def main(argv=None):
         command = "python3 model/prudhoe_map_model.py vectors tests/cases"
         count = write_single_vectors(folder / "gfp_single_packets.hex", command)
         print(f"wrote {folder / 'gfp_single_packets.hex'} ({count} lines)")
+        count = write_justify_vectors(folder / "justify_known_answer.hex", command)
+        print(f"wrote {folder / 'justify_known_answer.hex'} ({count} lines)")
     return 0
 
 

@@ -45,6 +45,7 @@ module prudhoe_map_tb;
   logic pkt_clk = 1'b0;
   logic odu_clk = 1'b0;
   logic hclk = 1'b0;
+  bit   hclk_stopped;
   logic scan_clk = 1'b0;
 
   // ---------------------------------------------------------------------------
@@ -196,7 +197,10 @@ module prudhoe_map_tb;
 
   initial begin
     #($urandom_range(999) * 0.004);
-    forever #(period_h / 2.0) hclk = ~hclk;
+    forever begin
+      #(period_h / 2.0);
+      hclk = hclk_stopped ? 1'b0 : ~hclk;
+    end
   end
 
   // scan_clk runs in every run, with test_mode low it reaches no flop
@@ -285,6 +289,178 @@ module prudhoe_map_tb;
                      write ? "write" : "read", address, size));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register port response monitor
+  // ---------------------------------------------------------------------------
+
+  localparam int PHASE_NONE  = 0;
+  localparam int PHASE_IDLE  = 1;
+  localparam int PHASE_LOCAL = 2;
+  localparam int PHASE_CORE  = 3;
+  localparam int PHASE_BAD   = 4;
+
+  int          ahb_phase;
+  int          ahb_waits;
+  bit          ahb_error_first;
+  bit          ahb_phase_write;
+  logic [15:0] ahb_phase_address;
+  int          ahb_checked;
+
+  function automatic int phase_kind(logic [15:0] address, logic [2:0] size);
+    if (size != 3'b010)
+      return PHASE_BAD;
+    case (address)
+      REG_ID, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_DROP_COUNT:
+        return PHASE_LOCAL;
+      REG_CONTROL, REG_CAL_LENGTH, REG_CAL_SWAP, REG_PERF_CYCLES, REG_PERF_HELD,
+      REG_PERF_BLOCKS, REG_PERF_CONTROL:
+        return PHASE_CORE;
+      default: ;
+    endcase
+    if (address >= WINDOW_JUST && address <= WINDOW_JUST + 16'h3FC && address[1:0] == 2'b00)
+      return PHASE_CORE;
+    if (address >= WINDOW_CAL && address[1:0] == 2'b00)
+      return PHASE_CORE;
+    return PHASE_BAD;
+  endfunction
+
+  // Outputs are sampled at the rising edge before they update. hclk-side
+  // registers answer after exactly one wait state, core-served ones after
+  // one or more, and an ERROR takes a not-ready cycle then a ready one.
+  always @(posedge hclk) begin
+    bit done;
+    if (!ahb_hresetn) begin
+      ahb_phase = PHASE_NONE;
+      ahb_error_first = 1'b0;
+    end else begin
+      done = 1'b1;
+      if (ahb_phase != PHASE_NONE) begin
+        if (ahb_error_first) begin
+          if (!ahb_hresp || !ahb_hreadyout)
+            fail($sformatf("register port: ERROR to 0x%04h not completed in its second cycle", ahb_phase_address));
+          else if (ahb_phase == PHASE_LOCAL || ahb_phase == PHASE_IDLE)
+            fail($sformatf("register port: ERROR to a valid access of 0x%04h", ahb_phase_address));
+          ahb_error_first = 1'b0;
+        end else if (ahb_hresp) begin
+          if (ahb_hreadyout)
+            fail($sformatf("register port: ERROR to 0x%04h without its first, not-ready cycle", ahb_phase_address));
+          else begin
+            ahb_error_first = 1'b1;
+            done = 1'b0;
+          end
+        end else if (!ahb_hreadyout) begin
+          ahb_waits++;
+          done = 1'b0;
+          if (ahb_phase == PHASE_IDLE)
+            fail("register port: wait state after an IDLE transfer");
+          if (ahb_phase == PHASE_LOCAL && ahb_waits > 1)
+            fail($sformatf("register port: second wait state on 0x%04h, which is served on hclk", ahb_phase_address));
+        end else begin
+          ahb_checked++;
+          case (ahb_phase)
+            PHASE_LOCAL:
+              if (ahb_waits != 1)
+                fail($sformatf("register port: 0x%04h answered after %0d wait states, 1 expected", ahb_phase_address, ahb_waits));
+            PHASE_CORE:
+              if (ahb_waits < 1)
+                fail($sformatf("register port: 0x%04h answered without a wait state", ahb_phase_address));
+            PHASE_BAD:
+              fail($sformatf("register port: OKAY for 0x%04h, which must answer ERROR", ahb_phase_address));
+            default: ;
+          endcase
+          if (ahb_phase == PHASE_LOCAL && !ahb_phase_write && ahb_phase_address == REG_ID && ahb_hrdata != ID_VALUE)
+            fail($sformatf("register port: ID reads 0x%08h", ahb_hrdata));
+        end
+      end
+      if (done)
+        ahb_phase = PHASE_NONE;
+      if (done && ahb_hsel && ahb_hready) begin
+        ahb_phase = ahb_htrans[1] ? phase_kind(ahb_haddr, ahb_hsize) : PHASE_IDLE;
+        ahb_phase_address = ahb_haddr;
+        ahb_phase_write = ahb_hwrite;
+        ahb_waits = 0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipelined transfers
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        idle;
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic        error;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [$];
+
+  function automatic void op_push(bit idle, bit write, logic [15:0] address, logic [31:0] data,
+                                  logic [2:0] size = 3'b010);
+    ahb_op_t op;
+    op.idle = idle;
+    op.write = write;
+    op.size = size;
+    op.address = address;
+    op.data = data;
+    op.error = 1'b0;
+    ahb_ops.push_back(op);
+  endfunction
+
+  task automatic present_op(int index);
+    if (index < 0) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 16'($urandom);
+    end else if (ahb_ops[index].idle) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 16'($urandom);
+      ahb_hwrite = 1'($urandom);
+    end else
+      ahb_address(ahb_ops[index].write, ahb_ops[index].address, ahb_ops[index].size);
+  endtask
+
+  // Each address phase overlaps the data phase before it, with no idle
+  // cycle between transfers. Read data and responses go back into ahb_ops.
+  task automatic ahb_sequence();
+    int next = 1;
+    int data_op = -1;
+    int address_op = 0;
+    int cycles = 0;
+    @(negedge hclk);
+    while (!ahb_hreadyout)
+      @(negedge hclk);
+    present_op(0);
+    while (data_op >= 0 || address_op >= 0) begin
+      if (ahb_hreadyout) begin
+        if (data_op >= 0 && !ahb_ops[data_op].idle) begin
+          ahb_ops[data_op].error = ahb_hresp;
+          if (!ahb_ops[data_op].write)
+            ahb_ops[data_op].data = ahb_hrdata;
+        end
+        @(negedge hclk);
+        data_op = address_op;
+        if (data_op >= 0 && !ahb_ops[data_op].idle && ahb_ops[data_op].write)
+          ahb_hwdata = ahb_ops[data_op].data;
+        address_op = (next < ahb_ops.size()) ? next : -1;
+        if (address_op >= 0)
+          next++;
+        present_op(address_op);
+      end else
+        @(negedge hclk);
+      cycles++;
+      if (cycles > 20000) begin
+        fail("register port: pipelined sequence did not finish");
+        break;
+      end
+    end
+    ahb_hwdata = $urandom;
+  endtask
+
   task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
                       input int limit_ns);
     logic [31:0] read_value;
@@ -329,9 +505,15 @@ module prudhoe_map_tb;
     framer.client_enable[client] = enable;
   endtask
 
+  // Window writes go back to back to keep bring-up short.
   task automatic write_calendar();
+    ahb_ops.delete();
     for (int i = 0; i < calendar_length; i++)
-      reg_write(WINDOW_CAL + 16'(i * 4), {23'h0, calendar[i]});
+      op_push(0, 1, WINDOW_CAL + 16'(i * 4), {23'h0, calendar[i]});
+    ahb_sequence();
+    foreach (ahb_ops[i])
+      if (ahb_ops[i].error)
+        fail($sformatf("calendar write to 0x%04h answered ERROR", ahb_ops[i].address));
   endtask
 
   task automatic swap_calendar();
@@ -408,6 +590,30 @@ module prudhoe_map_tb;
         return;
       end
     end
+    wait_frame_boundaries(limit_ns);
+  endtask
+
+  // Once the traffic has stopped, every tail and the null-frame remainder
+  // behind it close within a few of the client's positions, so each
+  // receiver outside a reset window rests at a frame boundary.
+  task automatic wait_frame_boundaries(int limit_ns);
+    realtime start = $realtime;
+    int first = framer.multiframes;
+    framer.mark_positions();
+    while (framer.multiframes < first + 2 || !framer.positions_passed(8)) begin
+      #100;
+      if ($realtime - start > limit_ns) begin
+        fail("calendar positions stopped passing while the tails drained");
+        return;
+      end
+    end
+    for (int c = 0; c < CLIENTS; c++)
+      if (!window[c] && !framer.at_frame_boundary(c))
+        fail($sformatf("client %0d: far-end receiver inside a frame after 8 positions without traffic", c));
+  endtask
+
+  task automatic expect_no_drops();
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, 32'h0);
   endtask
 
   task automatic perf_figure(int window_ns);
@@ -439,6 +645,7 @@ module prudhoe_map_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset(real length_ns);
+    note($sformatf("core_rst_n asserted for %0.1f ns", length_ns));
     open_reset_window();
     framer.core_reset();
     core_rst_n = 1'b0;
@@ -447,6 +654,7 @@ module prudhoe_map_tb;
   endtask
 
   task automatic pkt_reset(real length_ns);
+    note($sformatf("pkt_rst_n asserted for %0.1f ns", length_ns));
     open_reset_window();
     pkt_rst_n = 1'b0;
     #(length_ns);
@@ -454,6 +662,7 @@ module prudhoe_map_tb;
   endtask
 
   task automatic odu_reset(real length_ns);
+    note($sformatf("odu_rst_n asserted for %0.1f ns", length_ns));
     open_reset_window();
     framer.egress_cut($realtime + 1.0e6);
     odu_rst_n = 1'b0;
@@ -562,6 +771,7 @@ module prudhoe_map_tb;
       "window":       run_window();
       "interleave":   run_interleave();
       "registers":    run_registers();
+      "all_clients":  run_all_clients();
       default:        fail({"unknown run ", test_name});
     endcase
     finish_run();
@@ -591,9 +801,9 @@ module prudhoe_map_tb;
     note($sformatf("blocks %0d (data %0d, stuff %0d), multiframes %0d, packets received %0d, lost %0d, cut %0d, receiver errors in reset windows %0d",
                    framer.blocks, framer.data_blocks, framer.stuff_blocks, framer.multiframes,
                    received_packets, lost_packets, truncated_packets, allowed_receiver_errors));
-    note($sformatf("beats %0d, credits returned %0d, throttled cycles %0d of %0d",
+    note($sformatf("beats %0d, credits returned %0d, throttled cycles %0d of %0d, register transfers checked %0d",
                    switch_model.beats, switch_model.credit_returns,
-                   switch_model.throttled_cycles, switch_model.valid_cycles));
+                   switch_model.throttled_cycles, switch_model.valid_cycles, ahb_checked));
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -40,6 +40,13 @@ module prudhoe_map_tb_framer (
   realtime known_last_beat [CLIENTS];
   int known_positions_after [CLIENTS];
 
+  // Multiframes of this length are checked against the justification
+  // decisions queued for each client, stuff once a queue runs out.
+  int justify_length = -1;
+  bit justify_decisions [CLIENTS][$];
+  int justify_occurrence [CLIENTS];
+  int justify_multiframes;
+
   // ---------------------------------------------------------------------------
   // Calendars that the egress may follow
   // ---------------------------------------------------------------------------
@@ -64,6 +71,18 @@ module prudhoe_map_tb_framer (
   int overhead_count [CLIENTS];
   bit stuff_check_at_start;
   int odu_reset_cycles;
+
+  // usable positions of each client since the last mark
+  bit client_placed [CLIENTS];
+  int positions_seen [CLIENTS];
+
+  // After a core reset, once the flush has held egr_valid low, the first
+  // block must be position 0.
+  bit core_restart;
+  bit core_flushed;
+  int valid_low_cycles;
+  int blocks_before_sync;
+  int overhead_run;
 
   // statistics
   int blocks;
@@ -127,11 +146,14 @@ module prudhoe_map_tb_framer (
   bit restart_receivers;
 
   function automatic void core_reset();
+    core_restart = 1'b1;
+    core_flushed = 1'b0;
+    valid_low_cycles = 0;
     restart_receivers = 1'b1;
     candidate_count = 1;
     candidate_length[0] = -1;
     synced = 1'b0;
-    resync_after = $realtime + 100.0;
+    resync_after = 1.0e12;
     continuity_armed = 1'b0;
   endfunction
 
@@ -144,6 +166,24 @@ module prudhoe_map_tb_framer (
   function automatic void arm_continuity();
     continuity_armed = 1'b1;
     continuity_cycles = 0;
+  endfunction
+
+  function automatic void mark_positions();
+    for (int c = 0; c < CLIENTS; c++)
+      positions_seen[c] = 0;
+  endfunction
+
+  // True once every client of the current calendar has had count usable
+  // positions since the mark
+  function automatic bit positions_passed(int count);
+    for (int c = 0; c < CLIENTS; c++)
+      if (client_placed[c] && positions_seen[c] < count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit at_frame_boundary(int client);
+    return rx_state[client] == SYNC && rx_area_length[client] == 0 && rx_header_count[client] == 0;
   endfunction
 
   function automatic void reset_receivers(int state);
@@ -209,8 +249,8 @@ module prudhoe_map_tb_framer (
     if (found >= 0) begin
       packet_t packet = expected[client][found];
       if (!skippable(client, found, newer))
-        fail($sformatf("client %0d: %0d packet(s) lost ahead of packet %0d (%0d bytes)",
-                       client, found, packet.id, packet.length));
+        fail($sformatf("client %0d: %0d packet(s) lost ahead of packet %0d (%0d bytes), %0d of them after the reset boundary",
+                       client, found, packet.id, packet.length, newer));
       if (newer > 0)
         first_loss_ok[client] = 1'b0;
       drop_front(client, found);
@@ -300,6 +340,10 @@ module prudhoe_map_tb_framer (
   endfunction
 
   function automatic void receive_byte(int client, logic [7:0] value);
+    // A receiver still out of alignment when a new window opens keeps its
+    // allowance until it delivers again.
+    if (rx_state[client] != SYNC && window[client])
+      hunted[client] = 1'b1;
     if (rx_state[client] == HUNT) begin
       logic [31:0] header;
       rx_raw[client] = {rx_raw[client][71:0], value};
@@ -430,10 +474,29 @@ module prudhoe_map_tb_framer (
     if (candidate_length[0] < 0)
       return;
 
+    for (int c = 0; c < CLIENTS; c++)
+      client_placed[c] = 1'b0;
+    if (justify_length == positions)
+      justify_multiframes++;
+
     for (int i = 0; i < positions; i++) begin
       logic [8:0] entry = candidate_entry[0][i];
       int client = entry[7:0];
       bit usable = entry[8] && client_enable[client];
+      if (usable) begin
+        client_placed[client] = 1'b1;
+        positions_seen[client]++;
+      end
+      if (entry[8] && justify_length == positions) begin
+        bit want = 1'b0;
+        if (justify_decisions[client].size() > 0)
+          want = justify_decisions[client].pop_front();
+        if (want != (frame_kind[i] == KIND_DATA))
+          fail($sformatf("client %0d: %s block at occurrence %0d (position %0d), the justification rule gives %s",
+                         client, (frame_kind[i] == KIND_DATA) ? "data" : "stuff", justify_occurrence[client], i,
+                         want ? "data" : "stuff"));
+        justify_occurrence[client]++;
+      end
       if (usable && known_active[client] && frame_time[i] > known_last_beat[client])
         known_positions_after[client]++;
       if (frame_kind[i] == KIND_DATA) begin
@@ -465,6 +528,12 @@ module prudhoe_map_tb_framer (
 
   always @(posedge odu_clk) begin
     odu_reset_cycles = odu_rst_n ? 0 : odu_reset_cycles + 1;
+    valid_low_cycles = egr_valid ? 0 : valid_low_cycles + 1;
+    if (core_restart && !core_flushed && valid_low_cycles >= 4) begin
+      core_flushed = 1'b1;
+      blocks_before_sync = 0;
+      overhead_run = 0;
+    end
     if (odu_reset_cycles > 2 && egr_valid)
       fail("egr_valid high while odu_rst_n is asserted");
 
@@ -487,8 +556,29 @@ module prudhoe_map_tb_framer (
       if (egr_kind == KIND_STUFF)
         stuff_blocks++;
 
+      if (core_flushed) begin
+        if (!egr_mfs)
+          fail($sformatf("first block after a core reset is of kind %0d without egr_mfs", egr_kind));
+        else
+          resync_after = $realtime;
+        core_restart = 1'b0;
+        core_flushed = 1'b0;
+      end
+
+      // Blocks ahead of the first egr_mfs after an egress cut end a
+      // multiframe, so the last 16 of them are its overhead.
+      if (!synced && $realtime >= resync_after && !egr_mfs) begin
+        blocks_before_sync++;
+        overhead_run = (egr_kind == KIND_OVERHEAD) ? overhead_run + 1 : 0;
+      end
+
       if (!synced) begin
         if (egr_mfs && $realtime >= resync_after) begin
+          if (overhead_run < 16 && overhead_run != blocks_before_sync)
+            fail($sformatf("%0d blocks ahead of the first egr_mfs after an egress cut, the last %0d of them overhead",
+                           blocks_before_sync, overhead_run));
+          blocks_before_sync = 0;
+          overhead_run = 0;
           synced = 1'b1;
           if (restart_receivers) begin
             reset_receivers(SYNC);

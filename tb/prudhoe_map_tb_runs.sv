@@ -57,6 +57,15 @@
       #20;
   endtask
 
+  task automatic wait_credit_run(int cycles);
+    for (int i = 0; i < 20000; i++) begin
+      @(posedge pkt_clk);
+      if (switch_model.credit_run >= cycles)
+        return;
+    end
+    fail($sformatf("credit returns never ran for %0d pkt_clk cycles in a row", cycles));
+  endtask
+
   task automatic expect_no_stuff();
     if (framer.stuff_violations != 0)
       fail($sformatf("%0d stuff blocks at positions of clients that the switch kept supplied",
@@ -96,6 +105,7 @@
     join
     expect_no_stuff();
     wait_drained(60000);
+    expect_no_drops();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -112,6 +122,7 @@
     stuff_window(0, 60, 2500, 2);
     expect_no_stuff();
     wait_drained(40000);
+    expect_no_drops();
     if (switch_model.throttled_cycles * 50 > switch_model.valid_cycles)
       fail($sformatf("ing_ready held back %0d of %0d beat cycles",
                      switch_model.throttled_cycles, switch_model.valid_cycles));
@@ -202,6 +213,7 @@
     #1500;
     if (framer.known_blocks[KNOWN_CLIENT].size() != 0)
       fail("known-answer blocks left over");
+    expect_no_drops();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -293,6 +305,23 @@
       #(k * period_pkt / 8.0);
       pkt_reset(16.0);
       wait_init();
+      #($urandom_range(300, 100));
+    end
+
+    // Packets of two or three bytes return both credits at once, faster
+    // than the crossing passes them, so these resets meet a queue of
+    // credits.
+    for (int k = 0; k < 3; k++) begin
+      queue_all(0, 32, 8, 2, 3);
+      wait_credit_run(8 + 3 * k);
+      #(k * period_pkt / 3.0);
+      if (k == 2) begin
+        core_reset(16.0);
+        bring_up(0);
+      end else begin
+        pkt_reset(16.0);
+        wait_init();
+      end
       #($urandom_range(300, 100));
     end
 
@@ -398,6 +427,13 @@
     switch_model.queue_packets(1, 40, 1, 200);
     queue_all(6, 2, 6, 1, 300);
     wait_drained(60000);
+
+    // Single-beat packets close at once, often while the client's residue
+    // word still waits in the write-back queue.
+    switch_model.max_burst = 2;
+    queue_all(1, 7, 40, 2, 8);
+    wait_drained(60000);
+    expect_no_drops();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -440,6 +476,7 @@
     write_just(102, 1'b1, 0);
     write_just(103, 1'b1, 0);
     wait_drained(60000);
+    expect_no_drops();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -473,6 +510,7 @@
     if (framer.client_stuff[2] == 0)
       fail("no stuff block for the client beyond the window rule");
     wait_drained(60000);
+    expect_no_drops();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -504,6 +542,47 @@
     reg_expect(WINDOW_CAL + 16'h7FFC, 32'hFFFF_FFFF, 32'h1FF);
     reg_write(REG_IRQ_ENABLE, 32'h7);
     reg_expect(REG_IRQ_ENABLE, 32'h7, 32'h7);
+
+    // back to back, with transfers right after wait states and errors
+    ahb_ops.delete();
+    op_push(0, 0, REG_ID, 0);
+    op_push(0, 1, REG_IRQ_ENABLE, 32'h5);
+    op_push(0, 0, REG_IRQ_ENABLE, 0);
+    op_push(0, 0, REG_CONTROL, 0);
+    op_push(0, 0, REG_STATUS, 0);
+    op_push(0, 1, REG_CAL_LENGTH, 100);
+    op_push(0, 0, REG_CAL_LENGTH, 0);
+    op_push(1, 0, 0, 0);
+    op_push(0, 0, 16'h0044, 0);
+    op_push(0, 0, REG_ID, 0);
+    op_push(0, 1, WINDOW_JUST + 16'h1C, 32'h1005);
+    op_push(0, 0, WINDOW_JUST + 16'h1C, 0);
+    op_push(0, 1, REG_CONTROL, 32'h3, 3'b000);
+    op_push(0, 0, REG_CONTROL, 0);
+    op_push(1, 0, 0, 0);
+    op_push(1, 0, 0, 0);
+    op_push(0, 1, REG_CAL_LENGTH, 7680);
+    op_push(0, 1, REG_IRQ_ENABLE, 32'h7);
+    op_push(0, 0, REG_IRQ_ENABLE, 0);
+    op_push(0, 0, REG_CAL_LENGTH, 0);
+    ahb_sequence();
+    begin
+      automatic logic [31:0] want [20] = '{ID_VALUE, 5, 5, 0, 8, 100, 100, 0, 0, ID_VALUE,
+                                          32'h1005, 32'h1005, 3, 0, 0, 0, 7680, 7, 7, 7680};
+      automatic logic [31:0] mask [20] = '{32'hFFFFFFFF, 7, 7, 3, 9, 32'h1FFF, 32'h1FFF, 0, 0, 32'hFFFFFFFF,
+                                          32'h1FFF, 32'h1FFF, 0, 3, 0, 0, 32'h1FFF, 7, 7, 32'h1FFF};
+      for (int i = 0; i < ahb_ops.size(); i++) begin
+        bit want_error = (i == 8 || i == 12);
+        if (ahb_ops[i].idle)
+          continue;
+        if (ahb_ops[i].error != want_error)
+          fail($sformatf("pipelined transfer %0d to 0x%04h answered %s", i, ahb_ops[i].address,
+                         ahb_ops[i].error ? "ERROR" : "OKAY"));
+        else if (!ahb_ops[i].write && ((ahb_ops[i].data ^ want[i]) & mask[i]) != 0)
+          fail($sformatf("pipelined read %0d of 0x%04h gave 0x%08h, 0x%08h expected under 0x%08h", i,
+                         ahb_ops[i].address, ahb_ops[i].data, want[i], mask[i]));
+      end
+    end
 
     // core in reset: windows and core registers answer ERROR
     core_rst_n = 1'b0;
@@ -570,4 +649,117 @@
     change_mode(0, 1'b1);
     framer.arm_continuity();
     #1000;
+
+    // In test mode scan_clk reaches every flop, so the register port answers
+    // on scan_clk with hclk held low. The framer stops taking blocks first.
+    framer.continuity_armed = 1'b0;
+    framer.ready_percent = 0;
+    #200;
+    hclk_stopped = 1'b1;
+    #20;
+    test_mode = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    ahb_address(1'b0, REG_ID, 3'b010);
+    @(negedge scan_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    begin
+      int cycles = 0;
+      while (!ahb_hreadyout && cycles < 20) begin
+        @(negedge scan_clk);
+        cycles++;
+      end
+      if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != ID_VALUE)
+        fail($sformatf("ID read on scan_clk in test mode: ready %0d, response %0d, data 0x%08h",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    #20;
+    hclk_stopped = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every client: justification known answer, then traffic to all of them
+  // ---------------------------------------------------------------------------
+
+  localparam int JUSTIFY_LENGTH = 4 * CLIENTS;
+
+  logic [127:0] justify_words [0:CLIENTS];
+
+  task automatic run_all_clients();
+    int occurrences;
+    int first_multiframe;
+    realtime start;
+
+    $readmemh("tests/cases/justify_known_answer.hex", justify_words);
+    occurrences = justify_words[0][31:16];
+    if (justify_words[0][15:0] != CLIENTS || occurrences < 1 || occurrences > 64) begin
+      fail("justification vectors missing or unreadable");
+      return;
+    end
+
+    // A calendar without positions keeps every accumulator at zero. It has
+    // the length of the next one, because a new length and a swap need not
+    // take effect at the same boundary.
+    wait_core_ready();
+    active_calendar = 0;
+    calendar_clear(JUSTIFY_LENGTH);
+    reg_write(REG_CAL_LENGTH, calendar_length);
+    for (int c = 0; c < CLIENTS; c++)
+      write_just(c, justify_words[1 + c][96], justify_words[1 + c][123:112]);
+    write_calendar();
+    swap_calendar();
+    framer.add_candidate(calendar, calendar_length);
+
+    // One 56-byte packet is exactly four blocks, so it spends every credit
+    // and leaves no tail.
+    switch_model.min_burst = 4;
+    switch_model.max_burst = 4;
+    for (int c = 0; c < CLIENTS; c++)
+      switch_model.queue_packets(c, 1, 56, 56);
+    wait_sent(20000);
+    start = $realtime;
+    while ($realtime - start < 2000.0) begin
+      automatic bit settled = 1'b1;
+      for (int c = 0; c < CLIENTS; c++)
+        if (switch_model.credits[c] != 0 || switch_model.outstanding[c] != 4)
+          settled = 1'b0;
+      if (settled)
+        break;
+      #50;
+    end
+    for (int c = 0; c < CLIENTS; c++)
+      if (switch_model.credits[c] != 0 || switch_model.outstanding[c] != 4 || !switch_model.exhausted[c])
+        fail($sformatf("client %0d holds %0d credits with %0d outstanding after four blocks, 0 and 4 expected",
+                       c, switch_model.credits[c], switch_model.outstanding[c]));
+    reg_write(REG_CONTROL, 32'h2);
+
+    // The decisions start with the first multiframe of the new calendar.
+    for (int c = 0; c < CLIENTS; c++)
+      for (int i = 0; i < occurrences; i++)
+        framer.justify_decisions[c].push_back(justify_words[1 + c][i]);
+    framer.justify_length = JUSTIFY_LENGTH;
+    calendar_clear(JUSTIFY_LENGTH);
+    calendar_spread(0, CLIENTS);
+    write_calendar();
+    framer.add_candidate(calendar, calendar_length);
+    swap_calendar();
+    start = $realtime;
+    while (framer.justify_multiframes < occurrences / 4 + 1 && $realtime - start < 60000.0)
+      #200;
+    for (int c = 0; c < CLIENTS; c++)
+      if (framer.justify_decisions[c].size() != 0)
+        fail($sformatf("client %0d: %0d justification decisions never checked", c,
+                       framer.justify_decisions[c].size()));
+
+    // every client at threshold 0, with backlogs that exhaust the credits
+    framer.justify_length = -1;
+    for (int c = 0; c < CLIENTS; c++)
+      write_just(c, 1'b1, 0);
+    switch_model.min_burst = 2;
+    switch_model.max_burst = 4;
+    queue_all(0, CLIENTS, 3, 1, 200);
+    wait_drained(80000);
+    expect_no_drops();
   endtask

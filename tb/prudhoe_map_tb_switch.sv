@@ -73,6 +73,8 @@ module prudhoe_map_tb_switch (
   int      valid_cycles;
   int      first_beat_after_init;
   int      init_wait_cycles = -1;
+  int      credit_run;
+  bit      exhausted [CLIENTS];
 
   initial begin
     ing_valid = 1'b0;
@@ -277,6 +279,8 @@ module prudhoe_map_tb_switch (
       fail($sformatf("switch model sent client %0d a beat without credits", client));
     credits[client] -= beat_cost;
     outstanding[client] += beat_cost;
+    if (credits[client] == 0)
+      exhausted[client] = 1'b1;
     if (sent[client] == 0) begin
       packet_t packet = current[client];
       packet.epoch = epoch[15:0];
@@ -328,6 +332,7 @@ module prudhoe_map_tb_switch (
     end
 
     // credit return
+    credit_run = ing_credit_valid ? credit_run + 1 : 0;
     if (ing_credit_valid) begin
       automatic int client = ing_credit_client;
       credit_returns++;

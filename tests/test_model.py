@@ -104,6 +104,16 @@ def test_justification_decision():
     assert model.justify(3, 0, True, False, True, 8) == (False, 3)
 
 
+def test_justification_sequence():
+    # threshold 5 with four blocks: sums 4, 8, 6, 3, 5, 1, 2, 3, 4, 5
+    assert model.justify_sequence(5, True, 10) == [
+        False, True, True, False, True, False, False, False, False, True]
+    assert model.justify_sequence(0, True, 6) == [True] * 4 + [False] * 2
+    assert model.justify_sequence(3, False, 6) == [False] * 6
+    for enable, threshold, decisions in model.justify_cases():
+        assert sum(decisions) == (4 if enable else 0)
+
+
 def test_overhead_layout():
     blocks = model.overhead_blocks({0: 3, 17: 200, 255: 9}, clients=192)
     assert len(blocks) == 16
@@ -117,3 +127,7 @@ def test_vector_file_is_current(tmp_path):
                                "python3 model/prudhoe_map_model.py vectors tests/cases")
     committed = repository / "tests" / "cases" / "gfp_single_packets.hex"
     assert committed.read_text() == (tmp_path / "v.hex").read_text()
+    model.write_justify_vectors(tmp_path / "j.hex",
+                                "python3 model/prudhoe_map_model.py vectors tests/cases")
+    committed = repository / "tests" / "cases" / "justify_known_answer.hex"
+    assert committed.read_text() == (tmp_path / "j.hex").read_text()

@@ -1,0 +1,30 @@
+==================
+Prudhoe-MAP runs
+==================
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below with its record. Timing is at
+SS (0.63 V, 100 C) in mode ``o1`` with 5% OCV and the specification's
+uncertainty, with estimated wires and ideal clocks, because no run has reached
+the clock tree yet. Figures that rest on the typical-only SRAM views (every
+path through a macro) are estimates. Overflow is the global placer's density
+overflow, since no run has reached global routing. DRC is not run before
+routing.
+
+==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
+Run  Record                         Commit       Stage reached    WNS (ps)    TNS (ps)    Hold (ps)  Overflow   DRC   Cell area (um2), cells
+==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
+r01  `r01_first_synthesis.rst`_     55e6bfd      synthesis        not timed   not timed   not timed  none       none  12,573 (107,328 cells)
+r02  `r02_first_placement.rst`_     55e6bfd      global placement -1,509      -5,600,000  +14.8      0.0985     none  12,573 (107,317 cells)
+r03  `r03_window_rule.rst`_         83dc0ba      RTL bench        none        none        none       none       none  none
+r04  `r04_reworked_synthesis.rst`_  d50ae5e      synthesis        not timed   not timed   not timed  none       none  10,918 (80,265 cells)
+r05  `r05_placement.rst`_           5b85226      detailed place.  -35.6       -116.8      +14.6      0.100      none  12,613 placed (55% util.)
+==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_first_placement.rst: r02_first_placement.rst
+.. _r03_window_rule.rst: r03_window_rule.rst
+.. _r04_reworked_synthesis.rst: r04_reworked_synthesis.rst
+.. _r05_placement.rst: r05_placement.rst
