@@ -8,7 +8,7 @@ Prudhoe-MAP specification
 Prudhoe-MAP maps client packets from the packet switch into fine-grain OTN
 sub-slots for the ODU framer. It is one of the two mapper slices of the fgOTN
 edge chip, built on ASAP7 with a core clock of 1.0625 GHz, and it is
-implemented flat as the single level ``prudhoe_map`` with about 50,000 cells
+implemented flat as the single level ``prudhoe_map`` with about 70,000 cells
 and 13 SRAM macros. A single level keeps the core clock in one tree and fits
 one OpenROAD run.
 
@@ -36,7 +36,10 @@ after trial synthesis from the area of the flop tables.
 
 .. note::
 
-   CLIENTS is 256 in this release.
+   CLIENTS is 192 in this release. Trial synthesis gave 80,265 cells at 256
+   clients and 70,053 at 192, so 192, the lowest accepted value, comes
+   nearest the estimate of 50,000 cells. The flop tables cost two to three
+   cells a stored bit, since the library has no flop with an enable.
 
 
 2 Clocks and modes
@@ -675,20 +678,25 @@ first boundary after it reaches the core.
 ---------
 
 The core size is derived from the synthesized area at 52% utilization with
-the macros included, as set out below.
+the macros included. An early estimate of 7,000 um2 of standard cells
+(50,000 cells) gave a core of 104 x 414 um. The
+following table gives the size from the synthesis of this release
+(``CLIENTS`` = 192, ORFS synthesis at the slow corner).
 
 ============================================== ============
 Item                                           Value
 ============================================== ============
-Scan flops, 10,000 at 0.36 um2                 3,600 um2
-Other cells, 40,000 at about 0.085 um2         3,400 um2
-Standard-cell area                             7,000 um2
+Standard-cell area (70,053 cells)              9,183 um2
 Macro area                                     15,318 um2
-Total placed area                              22,318 um2
-Core area at 52% utilization                   42,919 um2
-Core at 4:1, long axis north-south             104 x 414 um
-Utilization of that core                       51.8%
+Tap cells, estimated                           215 um2
+Total placed area                              24,716 um2
+Core area at 52% utilization                   47,530 um2
+Core at 4:1, long axis north-south             109.08 x 436.05 um
+Utilization of that core                       52.0%
 ============================================== ============
+
+The core edges fall on the site (0.054 um) and row (0.27 um) grid, and the
+die adds a margin of 2.16 um on every side for the pins.
 
 The outline is fixed at RTL freeze from the synthesized area. Macro halos are
 2 um, matching the halo of the macro power grid, because the platform default
@@ -719,15 +727,15 @@ to east, with the macros of each column from north to south.
      - bank 0, bank 1, 256x32, bank 2, bank 3
      - MY north of the 256x32 and for it, R180 south of it, pins east
    * - East
-     - 83.67 to 104
-     - calendar 0 (flush north), egress FIFOs 0 and 1 (middle, at x 83.67
-       to 92.03), calendar 1 (flush south)
+     - flush east, 20.33 wide
+     - calendar 0 (flush north), egress FIFOs 0 and 1 (middle), calendar 1
+       (flush south)
      - R0, calendar 1 MX, pins west
 
 The encapsulator sits in the 18 um west channel beside the ingress FIFOs and
 the residue table, and its registered write bus crosses the bank column on
 M5 and M6. The scheduler, the flop tables and the egress assembler form one
-hub in the middle of the 32 um east channel, where the calendar read pins,
+hub in the middle of the 37 um east channel, where the calendar read pins,
 the 256x32 read pins, the bank read pins and the egress FIFO pins meet. The
 ingress FIFOs sit at the east side of their column, and the egress FIFOs at
 the west side of theirs, to leave a strip along the edge for the link

@@ -18,6 +18,7 @@ MAX_PACKET = 16383
 OVERHEAD_SLOTS = 16
 STATE_BITS = 12
 STATE_MAX = (1 << STATE_BITS) - 1
+CLIENTS = 192
 
 
 # -----------------------------------------------------------------------------
@@ -249,7 +250,7 @@ def justify_sequence(threshold, enable, occurrences, fill=4):
     return decisions
 
 
-def overhead_blocks(counts, clients=256):
+def overhead_blocks(counts, clients=CLIENTS):
     blocks = []
     for slot in range(OVERHEAD_SLOTS):
         block = bytearray(BLOCK)
@@ -290,7 +291,7 @@ def single_packet_cases(seed=SINGLE_SEED):
     return cases
 
 
-JUSTIFY_CLIENTS = 256
+JUSTIFY_CLIENTS = CLIENTS
 JUSTIFY_OCCURRENCES = 40
 
 

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module prudhoe_map #(
-  parameter CLIENTS = 256
+  parameter CLIENTS = 192
 ) (
   // clocks
   input  wire         clk_a,

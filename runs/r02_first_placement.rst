@@ -3,7 +3,7 @@ r02 First placement on 104 x 414 um
 ===================================
 
 The flow of commit 55e6bfd was run by hand through global placement and scan
-stitching on the plan's first outline of 104 x 414 um. The start utilization
+stitching on the first outline of 104 x 414 um. The start utilization
 was 0.654 and the global placer ended at a density overflow of 0.0985 at a
 target density of 0.68. Timing at SS in ``o1``, before repair, read as
 follows.

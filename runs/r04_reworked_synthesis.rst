@@ -23,7 +23,7 @@ The per-client tables hold two to three cells per stored bit after the
 rework, since the library has no enable or mux flop, so even the lowest
 accepted client count stays above the 50,000-cell estimate.
 
-The core of the plan (104 x 414 um) would start at 0.654 utilization with
+The first outline (104 x 414 um) would start at 0.654 utilization with
 these cells. The outline was therefore sized from this run at 52%:
 (10,918 + 15,318) / 0.52 = 50,453 um2, or 112.32 x 449.55 um at 4:1 on the
 row and site grid (run r05).

@@ -6,7 +6,9 @@
 
 package prudhoe_map_bench_pkg;
 
-  localparam int CLIENTS = 256;
+  // Client count of the design under test, and the 8-bit ID space
+  localparam int CLIENTS = 192;
+  localparam int CLIENT_IDS = 256;
 
   typedef struct packed {
     logic [31:0] id;
@@ -20,7 +22,7 @@ package prudhoe_map_bench_pkg;
   // ---------------------------------------------------------------------------
 
   // Packets whose first beat was accepted and that are not yet received
-  packet_t expected [CLIENTS][$];
+  packet_t expected [CLIENT_IDS][$];
   byte unsigned fixed_bytes [$];
 
   // Reset allowance per client.  A reset opens the window, and the epoch
@@ -30,11 +32,11 @@ package prudhoe_map_bench_pkg;
   // to the first one delivered once a receiver that lost alignment in the
   // window has found it again.
   int epoch;
-  int boundary_epoch [CLIENTS];
-  bit window [CLIENTS];
-  bit first_loss_ok [CLIENTS];
-  bit hunted [CLIENTS];
-  int corrupt_ok [CLIENTS];
+  int boundary_epoch [CLIENT_IDS];
+  bit window [CLIENT_IDS];
+  bit first_loss_ok [CLIENT_IDS];
+  bit hunted [CLIENT_IDS];
+  int corrupt_ok [CLIENT_IDS];
 
   int errors;
   int received_packets;
@@ -101,7 +103,7 @@ package prudhoe_map_bench_pkg;
   // Every packet counts as before the boundary until the boundary is
   // reached, and a later boundary of the same reset moves it on.
   function automatic void open_reset_window();
-    for (int c = 0; c < CLIENTS; c++) begin
+    for (int c = 0; c < CLIENT_IDS; c++) begin
       window[c] = 1'b1;
       boundary_epoch[c] = 32'h7FFF_FFFF;
       first_loss_ok[c] = 1'b1;
@@ -112,7 +114,7 @@ package prudhoe_map_bench_pkg;
 
   function automatic void reset_boundary();
     epoch++;
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (window[c])
         boundary_epoch[c] = epoch;
   endfunction

@@ -541,18 +541,18 @@ module prudhoe_map_tb;
   // Settings after a core reset, with every client of the calendar enabled
   // at the given threshold.
   task automatic bring_up(int threshold);
-    bit used [CLIENTS];
+    bit used [CLIENT_IDS];
     wait_core_ready();
     active_calendar = 0;
     reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     reg_expect(REG_CONTROL, 32'h3, 32'h0);
     reg_write(REG_CAL_LENGTH, calendar_length);
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       used[c] = 1'b0;
     for (int i = 0; i < calendar_length; i++)
       if (calendar[i][8])
         used[calendar[i][7:0]] = 1'b1;
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (used[c])
         write_just(c, 1'b1, threshold);
     write_calendar();
@@ -564,7 +564,7 @@ module prudhoe_map_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic tasks
   // ---------------------------------------------------------------------------
 
   task automatic wait_sent(int limit_ns);
@@ -607,7 +607,7 @@ module prudhoe_map_tb;
         return;
       end
     end
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (!window[c] && !framer.at_frame_boundary(c))
         fail($sformatf("client %0d: far-end receiver inside a frame after 8 positions without traffic", c));
   endtask

@@ -33,18 +33,18 @@ module prudhoe_map_tb_framer (
   int continuity_cycles;
   bit stuff_check_on;
   bit forbid_data;
-  bit stuff_check_client [CLIENTS];
-  bit client_enable [CLIENTS];
-  logic [127:0] known_blocks [CLIENTS][$];
-  bit known_active [CLIENTS];
-  realtime known_last_beat [CLIENTS];
-  int known_positions_after [CLIENTS];
+  bit stuff_check_client [CLIENT_IDS];
+  bit client_enable [CLIENT_IDS];
+  logic [127:0] known_blocks [CLIENT_IDS][$];
+  bit known_active [CLIENT_IDS];
+  realtime known_last_beat [CLIENT_IDS];
+  int known_positions_after [CLIENT_IDS];
 
   // Multiframes of this length are checked against the justification
   // decisions queued for each client, stuff once a queue runs out.
   int justify_length = -1;
-  bit justify_decisions [CLIENTS][$];
-  int justify_occurrence [CLIENTS];
+  bit justify_decisions [CLIENT_IDS][$];
+  int justify_occurrence [CLIENT_IDS];
   int justify_multiframes;
 
   // ---------------------------------------------------------------------------
@@ -68,13 +68,13 @@ module prudhoe_map_tb_framer (
   logic [1:0] frame_kind [MAX_POSITIONS];
   logic [127:0] frame_data [MAX_POSITIONS];
   realtime frame_time [MAX_POSITIONS];
-  int overhead_count [CLIENTS];
+  int overhead_count [CLIENT_IDS];
   bit stuff_check_at_start;
   int odu_reset_cycles;
 
   // usable positions of each client since the last mark
-  bit client_placed [CLIENTS];
-  int positions_seen [CLIENTS];
+  bit client_placed [CLIENT_IDS];
+  int positions_seen [CLIENT_IDS];
 
   // After a core reset, once the flush has held egr_valid low, the first
   // block must be position 0.
@@ -90,31 +90,32 @@ module prudhoe_map_tb_framer (
   int stuff_blocks;
   int multiframes;
   int stuff_violations;
-  int client_stuff [CLIENTS];
-  int client_data [CLIENTS];
+  int client_stuff [CLIENT_IDS];
+  int client_data [CLIENT_IDS];
+  int beyond_stuff;
 
   // ---------------------------------------------------------------------------
   // Receivers
   // ---------------------------------------------------------------------------
 
-  int rx_state [CLIENTS];
-  logic [63:0] rx_history [CLIENTS];
-  logic [79:0] rx_raw [CLIENTS];
-  int rx_raw_count [CLIENTS];
-  logic [31:0] rx_header [CLIENTS];
-  int rx_header_count [CLIENTS];
-  int rx_area_length [CLIENTS];
-  int rx_area_count [CLIENTS];
-  logic [31:0] rx_payload_header [CLIENTS];
-  bit rx_deliver [CLIENTS];
-  bit rx_null_dirty [CLIENTS];
-  byte unsigned rx_packet [CLIENTS][$];
+  int rx_state [CLIENT_IDS];
+  logic [63:0] rx_history [CLIENT_IDS];
+  logic [79:0] rx_raw [CLIENT_IDS];
+  int rx_raw_count [CLIENT_IDS];
+  logic [31:0] rx_header [CLIENT_IDS];
+  int rx_header_count [CLIENT_IDS];
+  int rx_area_length [CLIENT_IDS];
+  int rx_area_count [CLIENT_IDS];
+  logic [31:0] rx_payload_header [CLIENT_IDS];
+  bit rx_deliver [CLIENT_IDS];
+  bit rx_null_dirty [CLIENT_IDS];
+  byte unsigned rx_packet [CLIENT_IDS][$];
 
   initial begin
     egr_ready = 1'b0;
     candidate_count = 1;
     candidate_length[0] = -1;
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       rx_state[c] = SYNC;
   end
 
@@ -169,14 +170,14 @@ module prudhoe_map_tb_framer (
   endfunction
 
   function automatic void mark_positions();
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       positions_seen[c] = 0;
   endfunction
 
   // True once every client of the current calendar has had count usable
   // positions since the mark
   function automatic bit positions_passed(int count);
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (client_placed[c] && positions_seen[c] < count)
         return 1'b0;
     return 1'b1;
@@ -187,7 +188,7 @@ module prudhoe_map_tb_framer (
   endfunction
 
   function automatic void reset_receivers(int state);
-    for (int c = 0; c < CLIENTS; c++) begin
+    for (int c = 0; c < CLIENT_IDS; c++) begin
       rx_state[c] = state;
       rx_history[c] = '0;
       rx_raw_count[c] = 0;
@@ -291,7 +292,7 @@ module prudhoe_map_tb_framer (
   // Packets still expected that may not be lost
   function automatic int missing_packets(bit report);
     int missing = 0;
-    for (int c = 0; c < CLIENTS; c++) begin
+    for (int c = 0; c < CLIENT_IDS; c++) begin
       int post = 0;
       foreach (expected[c][k]) begin
         bit pre = expected[c][k].epoch < boundary_epoch[c];
@@ -412,14 +413,14 @@ module prudhoe_map_tb_framer (
   // ---------------------------------------------------------------------------
 
   function automatic bit candidate_fits(int index, bit report);
-    int counts [CLIENTS];
+    int counts [CLIENT_IDS];
     int length = candidate_length[index];
     if (length >= 0 && length != positions) begin
       if (report)
         fail($sformatf("multiframe of %0d positions, calendar length %0d", positions, length));
       return 1'b0;
     end
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       counts[c] = 0;
     for (int i = 0; i < positions; i++) begin
       if (frame_kind[i] != KIND_DATA)
@@ -429,14 +430,22 @@ module prudhoe_map_tb_framer (
           fail($sformatf("data block at position %0d while the scheduler is disabled", i));
         return 1'b0;
       end
-      if (!candidate_entry[index][i][8] || !client_enable[candidate_entry[index][i][7:0]]) begin
+      if (!candidate_entry[index][i][8] || candidate_entry[index][i][7:0] >= CLIENTS ||
+          !client_enable[candidate_entry[index][i][7:0]]) begin
         if (report)
-          fail($sformatf("data block at position %0d, whose entry 0x%03h is unassigned or disabled",
+          fail($sformatf("data block at position %0d, whose entry 0x%03h is unassigned, disabled or beyond the client count",
                          i, candidate_entry[index][i]));
         return 1'b0;
       end
       counts[candidate_entry[index][i][7:0]]++;
     end
+    for (int c = CLIENTS; c < CLIENT_IDS; c++)
+      if (overhead_count[c] != 0) begin
+        if (report)
+          fail($sformatf("overhead byte of client %0d is %0d, 0 expected beyond the client count",
+                         c, overhead_count[c]));
+        return 1'b0;
+      end
     for (int c = 0; c < CLIENTS; c++)
       if (counts[c] != overhead_count[c]) begin
         if (report)
@@ -474,7 +483,7 @@ module prudhoe_map_tb_framer (
     if (candidate_length[0] < 0)
       return;
 
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       client_placed[c] = 1'b0;
     if (justify_length == positions)
       justify_multiframes++;
@@ -482,14 +491,14 @@ module prudhoe_map_tb_framer (
     for (int i = 0; i < positions; i++) begin
       logic [8:0] entry = candidate_entry[0][i];
       int client = entry[7:0];
-      bit usable = entry[8] && client_enable[client];
+      bit usable = entry[8] && client < CLIENTS && client_enable[client];
       if (usable) begin
         client_placed[client] = 1'b1;
         positions_seen[client]++;
       end
       if (entry[8] && justify_length == positions) begin
         bit want = 1'b0;
-        if (justify_decisions[client].size() > 0)
+        if (client < CLIENTS && justify_decisions[client].size() > 0)
           want = justify_decisions[client].pop_front();
         if (want != (frame_kind[i] == KIND_DATA))
           fail($sformatf("client %0d: %s block at occurrence %0d (position %0d), the justification rule gives %s",
@@ -511,6 +520,8 @@ module prudhoe_map_tb_framer (
           end
         end
         receive_block(client, frame_data[i]);
+      end else if (entry[8] && client >= CLIENTS) begin
+        beyond_stuff++;
       end else if (usable) begin
         client_stuff[client]++;
         if (stuff_check_at_start && stuff_check_on && stuff_check_client[client]) begin
@@ -582,7 +593,7 @@ module prudhoe_map_tb_framer (
           synced = 1'b1;
           if (restart_receivers) begin
             reset_receivers(SYNC);
-            for (int c = 0; c < CLIENTS; c++)
+            for (int c = 0; c < CLIENT_IDS; c++)
               first_loss_ok[c] = 1'b0;
             restart_receivers = 1'b0;
           end

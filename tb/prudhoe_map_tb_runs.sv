@@ -133,7 +133,7 @@
   // ---------------------------------------------------------------------------
 
   localparam int KNOWN_CLIENT = 5;
-  localparam int SELF_CHECK_CLIENT = 255;
+  localparam int SELF_CHECK_CLIENT = CLIENTS - 1;
 
   logic [127:0] vectors [0:4095];
 
@@ -433,6 +433,23 @@
     switch_model.max_burst = 2;
     queue_all(1, 7, 40, 2, 8);
     wait_drained(60000);
+
+    // Every position goes to a different client, and lone short packets
+    // give each of them up to two closes, so closes fill most positions and
+    // keep the residue table busy. A close then often finds its client's
+    // residue word still in the write-back queue, most of all when every
+    // client starts at once, so the traffic comes in rounds.
+    for (int c = 8; c <= 32; c++)
+      write_just(c, 1'b1, 0);
+    calendar_clear(128);
+    calendar_spread(1, 32);
+    write_calendar();
+    framer.add_candidate(calendar, calendar_length);
+    swap_calendar();
+    for (int round = 0; round < 4; round++) begin
+      queue_all(1, 32, 15, 1, 7);
+      wait_drained(40000);
+    end
     expect_no_drops();
   endtask
 
@@ -441,11 +458,11 @@
   // ---------------------------------------------------------------------------
 
   task automatic run_overhead();
-    // clients 240 to 255 first in the multiframe and again at its end
+    // the top 16 clients first in the multiframe and again at its end
     calendar_clear(64);
     for (int i = 0; i < 16; i++) begin
-      calendar_set(i, 240 + i);
-      calendar_set(48 + i, 255 - i);
+      calendar_set(i, CLIENTS - 16 + i);
+      calendar_set(48 + i, CLIENTS - 1 - i);
     end
     for (int i = 32; i < 48; i++)
       calendar_set(i, 100 + i % 4);
@@ -454,7 +471,7 @@
     write_just(101, 1'b1, 2);
     write_just(102, 1'b1, 5);
     write_just(103, 1'b0, 0);
-    queue_all(240, 16, 8, 1, 300);
+    queue_all(CLIENTS - 16, 16, 8, 1, 300);
     queue_all(100, 4, 6, 1, 300);
     #4000;
 
@@ -683,13 +700,27 @@
   // Every client: justification known answer, then traffic to all of them
   // ---------------------------------------------------------------------------
 
-  localparam int JUSTIFY_LENGTH = 4 * CLIENTS;
+  // Every ID has four positions, and those at or above CLIENTS must stay stuff.
+  localparam int JUSTIFY_LENGTH = 4 * CLIENT_IDS;
 
   logic [127:0] justify_words [0:CLIENTS];
 
+  // Packets of one to four beats for every ID beyond the client count, all
+  // of which the ingress checks drop. Returns the number of beats.
+  function automatic int queue_beyond(int variant);
+    int count = 0;
+    for (int c = CLIENTS; c < CLIENT_IDS; c++) begin
+      int beats = 1 + (c + variant) % 4;
+      for (int b = 0; b < beats; b++)
+        switch_model.queue_bad_beat(c, b == 0, b == beats - 1, (b == beats - 1) ? 5 : 0, 16 * beats - 5);
+      count += beats;
+    end
+    return count;
+  endfunction
+
   task automatic run_all_clients();
     int occurrences;
-    int first_multiframe;
+    int dropped;
     realtime start;
 
     $readmemh("tests/cases/justify_known_answer.hex", justify_words);
@@ -701,13 +732,16 @@
 
     // A calendar without positions keeps every accumulator at zero. It has
     // the length of the next one, because a new length and a swap need not
-    // take effect at the same boundary.
+    // take effect at the same boundary. The IDs beyond the client count are
+    // enabled at threshold 0, so only the count keeps them stuffed.
     wait_core_ready();
     active_calendar = 0;
     calendar_clear(JUSTIFY_LENGTH);
     reg_write(REG_CAL_LENGTH, calendar_length);
     for (int c = 0; c < CLIENTS; c++)
       write_just(c, justify_words[1 + c][96], justify_words[1 + c][123:112]);
+    for (int c = CLIENTS; c < CLIENT_IDS; c++)
+      write_just(c, 1'b1, 0);
     write_calendar();
     swap_calendar();
     framer.add_candidate(calendar, calendar_length);
@@ -716,6 +750,7 @@
     // and leaves no tail.
     switch_model.min_burst = 4;
     switch_model.max_burst = 4;
+    dropped = queue_beyond(0);
     for (int c = 0; c < CLIENTS; c++)
       switch_model.queue_packets(c, 1, 56, 56);
     wait_sent(20000);
@@ -733,6 +768,9 @@
       if (switch_model.credits[c] != 0 || switch_model.outstanding[c] != 4 || !switch_model.exhausted[c])
         fail($sformatf("client %0d holds %0d credits with %0d outstanding after four blocks, 0 and 4 expected",
                        c, switch_model.credits[c], switch_model.outstanding[c]));
+    poll(REG_DROP_COUNT, 32'hFFFF, dropped, 2000);
+    reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    reg_write(REG_IRQ_STATUS, 32'h7);
     reg_write(REG_CONTROL, 32'h2);
 
     // The decisions start with the first multiframe of the new calendar.
@@ -741,7 +779,7 @@
         framer.justify_decisions[c].push_back(justify_words[1 + c][i]);
     framer.justify_length = JUSTIFY_LENGTH;
     calendar_clear(JUSTIFY_LENGTH);
-    calendar_spread(0, CLIENTS);
+    calendar_spread(0, CLIENT_IDS);
     write_calendar();
     framer.add_candidate(calendar, calendar_length);
     swap_calendar();
@@ -752,6 +790,9 @@
       if (framer.justify_decisions[c].size() != 0)
         fail($sformatf("client %0d: %0d justification decisions never checked", c,
                        framer.justify_decisions[c].size()));
+    if (framer.beyond_stuff < 4 * (CLIENT_IDS - CLIENTS))
+      fail($sformatf("%0d stuff blocks at positions beyond the client count, at least %0d expected",
+                     framer.beyond_stuff, 4 * (CLIENT_IDS - CLIENTS)));
 
     // every client at threshold 0, with backlogs that exhaust the credits
     framer.justify_length = -1;
@@ -760,6 +801,7 @@
     switch_model.min_burst = 2;
     switch_model.max_burst = 4;
     queue_all(0, CLIENTS, 3, 1, 200);
+    dropped += queue_beyond(1);
     wait_drained(80000);
-    expect_no_drops();
+    reg_expect(REG_DROP_COUNT, 32'hFFFF, dropped);
   endtask

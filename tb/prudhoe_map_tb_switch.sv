@@ -41,12 +41,12 @@ module prudhoe_map_tb_switch (
   // Per-client state
   // ---------------------------------------------------------------------------
 
-  packet_t pending [CLIENTS][$];
-  packet_t current [CLIENTS];
-  bit      active [CLIENTS];
-  int      sent [CLIENTS];
-  int      credits [CLIENTS];
-  int      outstanding [CLIENTS];
+  packet_t pending [CLIENT_IDS][$];
+  packet_t current [CLIENT_IDS];
+  bit      active [CLIENT_IDS];
+  int      sent [CLIENT_IDS];
+  int      credits [CLIENT_IDS];
+  int      outstanding [CLIENT_IDS];
   int      busy_clients [$];
   bad_beat_t bad_beats [$];
 
@@ -74,7 +74,7 @@ module prudhoe_map_tb_switch (
   int      first_beat_after_init;
   int      init_wait_cycles = -1;
   int      credit_run;
-  bit      exhausted [CLIENTS];
+  bit      exhausted [CLIENT_IDS];
 
   initial begin
     ing_valid = 1'b0;
@@ -84,7 +84,7 @@ module prudhoe_map_tb_switch (
     ing_empty = '0;
     ing_client = '0;
     ing_length = '0;
-    for (int c = 0; c < CLIENTS; c++) begin
+    for (int c = 0; c < CLIENT_IDS; c++) begin
       active[c] = 1'b0;
       credits[c] = 0;
       outstanding[c] = 0;
@@ -112,7 +112,18 @@ module prudhoe_map_tb_switch (
     busy_clients.push_back(client);
   endfunction
 
+  // Beats for IDs at or above CLIENTS are dropped by the mapper, so they go
+  // through queue_bad_beat only.
+  function automatic bit valid_client(int client);
+    if (client >= 0 && client < CLIENTS)
+      return 1'b1;
+    fail($sformatf("testbench: packets queued for client %0d, outside 0 to %0d", client, CLIENTS - 1));
+    return 1'b0;
+  endfunction
+
   function automatic void queue_packets(int client, int count, int min_length, int max_length);
+    if (!valid_client(client))
+      return;
     for (int i = 0; i < count; i++)
       pending[client].push_back(new_packet(pick_length(min_length, max_length)));
     mark_busy(client);
@@ -120,6 +131,8 @@ module prudhoe_map_tb_switch (
 
   function automatic void queue_fixed(int client, int offset, int length);
     packet_t packet;
+    if (!valid_client(client))
+      return;
     packet = new_packet(length);
     packet.offset = offset;
     pending[client].push_back(packet);
@@ -148,14 +161,14 @@ module prudhoe_map_tb_switch (
   endfunction
 
   function automatic bit credits_home();
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (credits[c] != 4 || outstanding[c] != 0)
         return 1'b0;
     return initialised;
   endfunction
 
   function automatic void report_credits();
-    for (int c = 0; c < CLIENTS; c++)
+    for (int c = 0; c < CLIENT_IDS; c++)
       if (credits[c] != 4)
         fail($sformatf("client %0d holds %0d credits after traffic drained, 4 expected", c, credits[c]));
   endfunction
@@ -338,6 +351,8 @@ module prudhoe_map_tb_switch (
       credit_returns++;
       if (awaiting_init && (pkt_reset_cycles > 2 || core_reset_cycles > 6 || (pkt_rst_n && core_rst_n)))
         fail($sformatf("credit for client %0d returned between a reset and ing_credit_init", client));
+      else if (client >= CLIENTS)
+        fail($sformatf("credit returned for client %0d, at or above the client count", client));
       else if (outstanding[client] == 0)
         fail($sformatf("credit for client %0d returned beyond the credits spent", client));
       else begin
@@ -348,7 +363,7 @@ module prudhoe_map_tb_switch (
 
     // init pulse
     if (ing_credit_init) begin
-      for (int c = 0; c < CLIENTS; c++) begin
+      for (int c = 0; c < CLIENT_IDS; c++) begin
         credits[c] = 4;
         outstanding[c] = 0;
         active[c] = 1'b0;

@@ -115,10 +115,15 @@ def test_justification_sequence():
 
 
 def test_overhead_layout():
-    blocks = model.overhead_blocks({0: 3, 17: 200, 255: 9}, clients=192)
+    blocks = model.overhead_blocks({0: 3, 17: 200, 191: 7, 192: 5, 255: 9})
     assert len(blocks) == 16
-    assert blocks[0][0] == 3 and blocks[1][1] == 200
-    assert blocks[15][15] == 0
+    assert blocks[0][0] == 3 and blocks[1][1] == 200 and blocks[11][15] == 7
+    assert blocks[12] == bytes(16) and blocks[15] == bytes(16)
+
+
+def test_justify_vectors_cover_the_client_count():
+    cases = model.justify_cases()
+    assert len(cases) == model.CLIENTS == 192
 
 
 def test_vector_file_is_current(tmp_path):

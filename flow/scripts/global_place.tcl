@@ -18,7 +18,9 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
-set density [expr {max(0.55, $cell_area / $row_area + 0.10)}]
+# A floor of 0.68: at 0.55 and 0.60 the placer diverged (GPL-0323) on the
+# 192-client netlist and fell back to a snapshot at 0.24 overflow.
+set density [expr {max(0.68, $cell_area / $row_area + 0.10)}]
 puts [format "global_place: rows %.0f um2, cells %.0f um2, target density %.2f" $row_area $cell_area $density]
 
 # Timing and routability modes are left off. On 80,000 cells their repair
