@@ -21,6 +21,8 @@ r02  `r02_first_placement.rst`_     55e6bfd      global placement -1,509      -5
 r03  `r03_window_rule.rst`_         83dc0ba      RTL bench        none        none        none       none       none  none
 r04  `r04_reworked_synthesis.rst`_  d50ae5e      synthesis        not timed   not timed   not timed  none       none  10,918 (80,265 cells)
 r05  `r05_placement.rst`_           5b85226      detailed place.  -35.6       -116.8      +14.6      0.100      none  12,613 placed (55% util.)
+r06  `r06_placement_192.rst`_       ce2ebb0      detailed place.  -135.6      -2,686.6    +14.4      0.238      none  10,971 placed (55% util.)
+r07  `r07_placement_192_c.rst`_     ce2ebb0      detailed place.  -48.5       -295.2      +14.8      0.099      none  10,865 placed (55% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -28,3 +30,5 @@ r05  `r05_placement.rst`_           5b85226      detailed place.  -35.6       -1
 .. _r03_window_rule.rst: r03_window_rule.rst
 .. _r04_reworked_synthesis.rst: r04_reworked_synthesis.rst
 .. _r05_placement.rst: r05_placement.rst
+.. _r06_placement_192.rst: r06_placement_192.rst
+.. _r07_placement_192_c.rst: r07_placement_192_converged.rst

@@ -6,7 +6,9 @@ r06 Placement at 192 clients on 109.08 x 436.05 um
 core was sized again from that synthesis at 52%: (9,183 + 15,318 + 215) / 0.52
 gives 109.08 x 436.05 um, with a start utilization of 0.520 measured on the
 floorplan. The stamped flow (``make report``, 8 threads) then ran the RTL with
-``CLIENTS`` = 192 through detailed placement.
+``CLIENTS`` = 192 through detailed placement. The run used the RTL and
+scripts of commit ce2ebb0 except the placer's density floor, which was still
+0.55.
 
 The global placer did not converge. Its log ends with these lines::
 
