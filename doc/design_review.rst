@@ -147,7 +147,9 @@ in place is marked as not yet run.
        into a registered one-hot select, so each S2 lookup is an AND-OR
        over the entries.
      - placed timing at SS kept in the run records, with the worst S1, S2
-       and S3 paths quoted. Not yet run.
+       and S3 paths quoted. Run r07 (placed, SS, O1, ideal clocks) gives
+       S1 +0.7 ps, S2 +193.5 ps, S3 +124.8 ps and S5 +243.1 ps, and a worst
+       path of -48.5 ps on the S3 loop.
    * - 11
      - Insertion from the north pin to the clock pin of calendar 1, 444 um
        away, came to about 400 ps in LVT against 350 ps.
@@ -176,8 +178,9 @@ in place is marked as not yet run.
      - moderate
      - The east column starts at 83.67 um, halos are 2 um, and the distances
        come from the pin positions (215 and 158 um).
-     - floorplan check in CI, and placed timing of both paths. Not yet
-       run.
+     - floorplan check in CI (column, orientation and halo of every
+       macro), and placed timing in run r07, where the calendar read (S1,
+       +0.7 ps) and the bank read (S5, +243.1 ps) are met.
    * - 14
      - Feeding the IR check along every M9 strap reads under 1% whatever the
        pitch, so the check could not fail.
