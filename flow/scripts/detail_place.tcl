@@ -13,13 +13,8 @@ estimate_parasitics -placement
 repair_design
 report_design_area
 
-# Legal placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Supplies of the new buffers
-global_connect
+# Legal placement and supplies of the new buffers
+legalize
 
 estimate_parasitics -placement
 report_design_area

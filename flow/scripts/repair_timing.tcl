@@ -13,13 +13,8 @@ report_tns
 repair_timing -setup -repair_tns 100 -max_passes 6 -skip_last_gasp
 report_design_area
 
-# Legal placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Supplies of the new buffers
-global_connect
+# Legal placement and supplies of the new buffers
+legalize
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -32,3 +32,11 @@ proc load_design {stage} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use $dont_use
 }
+
+# Legal placement after repair, and supplies of the new buffers
+proc legalize {} {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    global_connect
+}
