@@ -88,7 +88,7 @@ floorplan: $(BUILD_DIR)/2_3_pdn.odb
 
 $(eval $(call stage,3_1_scan,$(BUILD_DIR)/2_3_pdn.odb,scan_insert))
 $(eval $(call stage,3_2_global,$(BUILD_DIR)/3_1_scan.odb,global_place))
-$(eval $(call stage,3_3_stitched,$(BUILD_DIR)/3_2_global.odb,scan_stitch))
+$(eval $(call stage,3_3_stitched,$(BUILD_DIR)/3_2_global.odb,scan_stitch,flow/scripts/clock_domain.tcl))
 $(eval $(call stage,3_4_repaired,$(BUILD_DIR)/3_3_stitched.odb,detail_place,$(SDC_FILES)))
 $(eval $(call stage,3_5_placed,$(BUILD_DIR)/3_4_repaired.odb,repair_timing,$(SDC_FILES)))
 

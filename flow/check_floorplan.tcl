@@ -252,45 +252,7 @@ foreach bterm [$block getBTerms] {
 # Scan chains
 # -----------------------------------------------------------------------------
 
-proc clock_domain {inst} {
-    global domain_of_net
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [info exists domain_of_net([$net getName])]} {
-        return $domain_of_net([$net getName])
-    }
-    set first $net
-    set domain [trace_clock $net]
-    if {$domain ne "" && $first ne "NULL"} {
-        set domain_of_net([$first getName]) $domain
-    }
-    if {$domain eq ""} {
-        return unclocked
-    }
-    return $domain
-}
-
-# Walk back from a clock net through buffers to its port or clock mux
-proc trace_clock {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        switch -glob -- [$driver getName] {
-            u_core_clk_mux/* { return core }
-            u_pkt_clk_mux/*  { return pkt_clk }
-            u_odu_clk_mux/*  { return odu_clk }
-            u_hclk_mux/*     { return hclk }
-        }
-        set net NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-        }
-    }
-    return ""
-}
+source flow/scripts/clock_domain.tcl
 
 # The loads of a net that take scan data, following buffers and inverters
 proc scan_loads {net} {
@@ -351,7 +313,8 @@ for {set index 0} {$index < 8} {incr index} {
             }
             break
         }
-        dict incr domains [clock_domain $next]
+        set domain [clock_domain $next]
+        dict incr domains [expr {$domain eq "" ? "unclocked" : $domain}]
         incr length
         set last $next
         set net [[$next findITerm QN] getNet]

@@ -9,49 +9,7 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set chains 8
 
-# Clock domain of a flop: the clock port it comes from, or core for every flop
-# behind the core clock mux, whose select flops shift on scan_clk with it
-proc clock_domain {inst} {
-    global domain_of_net
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [info exists domain_of_net([$net getName])]} {
-        return $domain_of_net([$net getName])
-    }
-    set first $net
-    set domain [trace_clock $net]
-    if {$domain ne "" && $first ne "NULL"} {
-        set domain_of_net([$first getName]) $domain
-    }
-    if {$domain eq ""} {
-        error "scan_stitch: no clock source for [$inst getName]"
-    }
-    return $domain
-}
-
-# Walk back from a clock net through buffers to its port or clock mux
-proc trace_clock {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "NULL"} break
-        switch -glob -- [$driver getName] {
-            u_core_clk_mux/* { return core }
-            u_pkt_clk_mux/*  { return pkt_clk }
-            u_odu_clk_mux/*  { return odu_clk }
-            u_hclk_mux/*     { return hclk }
-        }
-        set net NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-        }
-    }
-    return ""
-}
+source flow/scripts/clock_domain.tcl
 
 proc location {inst} {
     set box [$inst getBBox]
@@ -69,7 +27,11 @@ proc first_stage {inst} {
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    dict lappend flops [clock_domain $inst] $inst
+    set domain [clock_domain $inst]
+    if {$domain eq ""} {
+        error "scan_stitch: no clock source for [$inst getName]"
+    }
+    dict lappend flops $domain $inst
 }
 
 # One chain for each domain, the rest to whichever has the longest chains
