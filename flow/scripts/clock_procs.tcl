@@ -106,3 +106,22 @@ proc hang_macro_clock {iterm tree name} {
     puts [format "clock tree: %s/%s on %s, fed from %s" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$feed getName]]
 }
+
+# Repeaters spaced evenly on the straight line between two points, at most
+# step apart, fed from input_net, their nets on the given rule. Returns the
+# net at the far end.
+proc add_repeaters {prefix master from to input_net step ndr} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil(double($length) / $step)) - 1}]
+    set net $input_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set x [expr {int($from_x + $fraction * ($to_x - $from_x))}]
+        set y [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+        set net [add_buffer ${prefix}_$index $master $x $y $net]
+        assign_ndr -ndr $ndr -net [$net getName]
+    }
+    return $net
+}

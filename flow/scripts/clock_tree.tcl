@@ -106,9 +106,20 @@ foreach net $taps {
 # median height (the reset synchronizers beside the north pins). The tree
 # builder otherwise clones the mux to serve two distant groups and leaves
 # the clone's registers off the tree.
+# The muxes sit by the north pins and their main groups up to 320 um south,
+# so a root buffer beside the mux and repeaters every 100 um carry the clock
+# to each group. The mux alone gave 912 ps of slew at the far end.
 set domain_trees {}
+set feed_step [ord::microns_to_dbu 100.0]
 foreach net $domain_roots name {pkt odu hclk} {
+    set mux [[$net getFirstOutput] getInst]
+    set mux_location [$mux getLocation]
     set sinks [loads $net]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set feed [add_buffer clk_${name}_root $trunk_buffer {*}$mux_location $net]
+    assign_ndr -ndr clock_trunk -net [$feed getName]
     set heights [lsort -integer [lmap iterm $sinks {lindex [iterm_location $iterm] 1}]]
     set median [lindex $heights [expr {[llength $heights] / 2}]]
     set groups [dict create main {} far {}]
@@ -124,10 +135,11 @@ foreach net $domain_roots name {pkt odu hclk} {
             lassign [iterm_location $iterm] sink_x sink_y
             set x [expr {$x + $sink_x}]
             set y [expr {$y + $sink_y}]
-            $iterm disconnect
         }
         set count [llength $members]
-        set root [add_buffer clk_${name}_${group} BUFx12f_ASAP7_75t_SL [expr {$x / $count}] [expr {$y / $count}] $net]
+        set centre [list [expr {$x / $count}] [expr {$y / $count}]]
+        set group_feed [add_repeaters clk_${name}_${group}_feed $trunk_buffer $mux_location $centre $feed $feed_step clock_trunk]
+        set root [add_buffer clk_${name}_${group} BUFx12f_ASAP7_75t_SL {*}$centre $group_feed]
         foreach iterm $members {
             $iterm connect $root
         }

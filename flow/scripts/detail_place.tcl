@@ -7,9 +7,11 @@ load_design 3_3_stitched
 source flow/scripts/clock_cells.tcl
 
 # Slew, capacitance and fanout
-# test_se is held at 0 in the functional modes, and a net under case analysis
-# is not repaired, so the case analysis is lifted here to buffer its tree.
-unset_case_analysis [get_ports test_se]
+# test_se and test_mode are held at 0 in the functional modes, and a net
+# under case analysis is not repaired, so their case analysis is lifted here.
+# That buffers the enable's tree and the chain inputs behind the test_mode
+# gates, whose first flop can lie 400 um from the pin.
+unset_case_analysis [get_ports {test_se test_mode}]
 estimate_parasitics -placement
 repair_design
 report_design_area

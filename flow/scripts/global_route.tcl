@@ -11,6 +11,16 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports test_se]
 set_false_path -from [get_ports test_se]
 
+# Port buffers
+# Every switching port gets a buffer of its own beside its pin, so that the
+# port sees one known input pin or drive. Clock inputs are left alone, and
+# inputs under case analysis are skipped, so test_mode is lifted first.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_connect
+
 # Global routing
 # The long axis runs north-south, so the vertical layers (M3, M5, M7) carry
 # most of the demand while the horizontal ones stay under a third used. A
