@@ -60,8 +60,11 @@ proc find_macro {path} {
 }
 
 # Place by the lower-left corner in core coordinates. x snaps down to a site.
-# y snaps down to a row edge on which the macro's M4 pins also fall on the M4
-# tracks (pitch 0.048 um from 0.012 um), which mirrored macros need as well.
+# y snaps to the nearest row edge on which the macro's M4 pins also fall on
+# the M4 tracks (pitch 0.048 um from 0.012 um). Rows are 0.27 um, so a
+# mirrored macro whose height leaves its pins a third of a track off (the
+# 2048x39 in MX) has no such row edge, and then moves up from the row edge by
+# less than a track. Pins off the tracks stop the detailed router (DRT-0255).
 proc place_at {path x y orientation} {
     global core_left core_low core_high site_width row_height
     set inst   [find_macro $path]
@@ -73,10 +76,25 @@ proc place_at {path x y orientation} {
     set height [ord::dbu_to_microns [$master getHeight]]
     set x      [expr {$core_left + floor($x / $site_width + 1e-6) * $site_width}]
     set row    [expr {int(floor($y / $row_height + 1e-6))}]
+    set found 0
     foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
         set y [expr {$core_low + ($row + $step) * $row_height}]
         set track [expr {($y + $pin_y - 0.012) / 0.048}]
-        if {abs($track - round($track)) < 1e-3 && $y >= $core_low - 1e-6 && $y + $height <= $core_high + 1e-6} break
+        if {abs($track - round($track)) < 1e-3 && $y >= $core_low - 1e-6 && $y + $height <= $core_high + 1e-6} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        set y     [expr {$core_low + $row * $row_height}]
+        set track [expr {($y + $pin_y - 0.012) / 0.048}]
+        set y     [expr {$y + (ceil($track - 1e-6) - $track) * 0.048}]
+        if {$y + $height > $core_high + 1e-6} {
+            set y [expr {$y - 0.048}]
+        }
+        if {$y < $core_low - 1e-6 || $y + $height > $core_high + 1e-6} {
+            error "floorplan: no position for $path with its pins on the M4 tracks"
+        }
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
