@@ -19,7 +19,7 @@ export BUILD_DIR NUM_CORES
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final gds report image check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds report image image-routed check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
 all: report
 
 # -----------------------------------------------------------------------------
@@ -178,6 +178,11 @@ image: $(REPORTS)/3_5_placed.png
 $(REPORTS)/3_5_placed.png: $(BUILD_DIR)/3_5_placed.odb flow/scripts/layout_image.py
 	IMAGE_STAGE=3_5_placed $(OPENROAD) flow/scripts/write_def.tcl > $(LOGS)/image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD_DIR)/3_5_placed.def $@
+
+# Routing layers of the final GDS
+image-routed: $(REPORTS)/6_final.png
+$(REPORTS)/6_final.png: $(BUILD_DIR)/6_final.gds flow/scripts/routed_image.py
+	$(PYTHON_EXE) flow/scripts/routed_image.py $(BUILD_DIR)/6_final.gds $@
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

@@ -821,6 +821,11 @@ registers and the port wiring. From the LEF pin positions, the calendar
 address pins lie about 215 um from the hub and the farthest bank read pins
 about 158 um, so both are driven from registers at the hub.
 
+Every macro's signal pins must lie on the M4 tracks (pitch 0.048 um from
+0.012 um), or the detailed router cannot reach them. Macros stand on row
+edges where that is possible. Rows are 0.27 um high, so no row edge serves
+calendar 1 in MX, which stands 0.032 um above the core edge instead.
+
 11.3 Pins
 ---------
 
