@@ -13,6 +13,7 @@ set_thread_count $::env(NUM_CORES)
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 # Antennas left by the router

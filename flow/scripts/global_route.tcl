@@ -25,8 +25,10 @@ global_connect
 # The long axis runs north-south, so the vertical layers (M3, M5, M7) carry
 # most of the demand while the horizontal ones stay under a third used. A
 # quarter of each horizontal layer is kept back for the detailed router, and
-# a tenth of each vertical one.
-set_global_routing_layer_adjustment M2 0.25
+# a tenth of each vertical one. M2 also carries the cells' pin access, and in
+# run r12 it held 44% of the detailed router's first-pass violations with M4
+# and M6 under a quarter used, so half of M2 is kept back.
+set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M3 0.10
@@ -46,6 +48,13 @@ repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
 repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+
+# Setup and hold repair resize and move cells after the electrical repair
+# (13 slew misses were left in run r12), so it runs once more on the routes.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
 
 # Antennas
 repair_antennas -iterations 5 -ratio_margin 30
