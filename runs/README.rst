@@ -14,21 +14,22 @@ overflow is the global router's. Figures that rest on the typical-only SRAM
 views (every path through a macro) are estimates. DRC is not run before
 routing.
 
-==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
-Run  Record                         Commit       Stage reached    WNS (ps)    TNS (ps)    Hold (ps)  Overflow   DRC   Cell area (um2), cells
-==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
-r01  `r01_first_synthesis.rst`_     55e6bfd      synthesis        not timed   not timed   not timed  none       none  12,573 (107,328 cells)
-r02  `r02_first_placement.rst`_     55e6bfd      global placement -1,509      -5,600,000  +14.8      0.0985     none  12,573 (107,317 cells)
-r03  `r03_window_rule.rst`_         83dc0ba      RTL bench        none        none        none       none       none  none
-r04  `r04_reworked_synthesis.rst`_  d50ae5e      synthesis        not timed   not timed   not timed  none       none  10,918 (80,265 cells)
-r05  `r05_placement.rst`_           5b85226      detailed place.  -35.6       -116.8      +14.6      0.100      none  12,613 placed (55% util.)
-r06  `r06_placement_192.rst`_       ce2ebb0      detailed place.  -135.6      -2,686.6    +14.4      0.238      none  10,971 placed (55% util.)
-r07  `r07_placement_192_c.rst`_     ce2ebb0      detailed place.  -48.5       -295.2      +14.8      0.099      none  10,865 placed (55% util.)
-r08  `r08_clock_tree_trials.rst`_   ce2ebb0      clock tree       see record  see record  see record none       none  r07 layout
-r09  `r09_first_global_route.rst`_  ce2ebb0      global route     -171.6      -19,454.9   -93.6      0 edges    none  r07 layout, 56% util.
-r10  `r10_frozen_rtl_first.rst`_    e7aef33      global route     +0.40       0.0         +11.5      not done   none  11,291 after tree (56% util.)
-r11  `r11_frozen_outline.rst`_      e7aef33      tree repair o1   +3.15       0.0         +11.33     0.099      none  11,525 after repair (55% util.)
-==== ============================== ============ ================ =========== =========== ========== ========== ===== ============================
+==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
+Run  Record                         Commit       Stage reached    WNS (ps)    TNS (ps)    Hold (ps)  Overflow   DRC     Cell area (um2), cells
+==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
+r01  `r01_first_synthesis.rst`_     55e6bfd      synthesis        not timed   not timed   not timed  none       none    12,573 (107,328 cells)
+r02  `r02_first_placement.rst`_     55e6bfd      global placement -1,509      -5,600,000  +14.8      0.0985     none    12,573 (107,317 cells)
+r03  `r03_window_rule.rst`_         83dc0ba      RTL bench        none        none        none       none       none    none
+r04  `r04_reworked_synthesis.rst`_  d50ae5e      synthesis        not timed   not timed   not timed  none       none    10,918 (80,265 cells)
+r05  `r05_placement.rst`_           5b85226      detailed place.  -35.6       -116.8      +14.6      0.100      none    12,613 placed (55% util.)
+r06  `r06_placement_192.rst`_       ce2ebb0      detailed place.  -135.6      -2,686.6    +14.4      0.238      none    10,971 placed (55% util.)
+r07  `r07_placement_192_c.rst`_     ce2ebb0      detailed place.  -48.5       -295.2      +14.8      0.099      none    10,865 placed (55% util.)
+r08  `r08_clock_tree_trials.rst`_   ce2ebb0      clock tree       see record  see record  see record none       none    r07 layout
+r09  `r09_first_global_route.rst`_  ce2ebb0      global route     -171.6      -19,454.9   -93.6      0 edges    none    r07 layout, 56% util.
+r10  `r10_frozen_rtl_first.rst`_    e7aef33      global route     +0.40       0.0         +11.5      not done   none    11,291 after tree (56% util.)
+r11  `r11_frozen_outline.rst`_      e7aef33      tree repair o1   +3.15       0.0         +11.33     0.099      none    11,525 after repair (55% util.)
+r12  `r12_first_routed.rst`_        e7aef33      det. route, 2 p. -71.11      -636.82     +12.02     0 edges    30,537  11,621 after repair (55% util.)
+==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -41,3 +42,4 @@ r11  `r11_frozen_outline.rst`_      e7aef33      tree repair o1   +3.15       0.
 .. _r09_first_global_route.rst: r09_first_global_route.rst
 .. _r10_frozen_rtl_first.rst: r10_frozen_rtl_first_outline.rst
 .. _r11_frozen_outline.rst: r11_frozen_outline.rst
+.. _r12_first_routed.rst: r12_first_routed.rst

@@ -4,38 +4,39 @@ Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices o
 
 <img src="runs/images/r11_placed.png" alt="Placed layout, run r11" height="300">
 
-The picture is the placed design of run r11 on the outline of the RTL freeze (macros grey, cells coloured by unit, north up). No routed layout exists yet. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture is the placed design of run r11 on the outline of the RTL freeze (macros grey, cells coloured by unit, north up). No routed layout exists yet, and `make image-routed` draws one from the final GDS once it does. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below) and the design has been taken to a routed database and GDS in run r10, which went through the whole `signoff run` in the three modes at SS and FF and through the project's own scripts. The block is **not signed off**: the misses stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
+The RTL is frozen (see below). The furthest run, r12, reached the second pass of detailed routing, so no routed database or GDS exists and the whole `signoff run` has not been made on any layout. The block is **not signed off**: the misses and the checks not yet run stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
 
-The following table gives the targets against the measured results. Runs r10 and r11 use the frozen RTL of commit e7aef33.
+The following table gives the targets against the measured results. Runs r10 to r12 use the frozen RTL of commit e7aef33.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff --only bench`, CI run at c7e72b9 |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff --only bench`, CI run at c7e72b9 |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.3% of branches | `signoff --only coverage`, CI run at c7e72b9 |
-| Mutants, all modules | at least 85% | 86.7% (26 of 30) | `signoff --only mutants`, CI run at c7e72b9 |
-| Mutants, control logic | at least 70% | 90% (18 of 20) | `signoff --only mutants`, CI run at c7e72b9 |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff --only bench`, CI run at 1b7fdec |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff --only bench`, CI run at 1b7fdec |
+| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.3% of branches | `signoff --only coverage`, CI run at 1b7fdec |
+| Mutants, all modules | at least 85% | 86.7% (26 of 30) | `signoff --only mutants`, CI run at 1b7fdec |
+| Mutants, control logic | at least 70% | 90% (18 of 20) | `signoff --only mutants`, CI run at 1b7fdec |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup at SS in O1, placed, ideal clocks | met | WNS -23.0 ps, one endpoint (+0.65 ps on the first outline, r10) | r11, e7aef33 |
-| Setup and hold after the tree, estimated wires | met | O1 WNS +3.15 ps, hold +11.33 ps at FF (r11); O0 +8.22 ps and +12.0 ps (r10) | r10 and r11, e7aef33 |
+| Setup and hold after the tree, estimated wires | met | O1 WNS +0.80 ps, hold +11.83 ps at FF; O0 +0.80 ps and +11.74 ps | r12, e7aef33 |
+| Setup and hold at global route, O1, SS (hold FF) | met | WNS -71.11 ps, TNS -636.82 ps, hold +12.02 ps, estimate | r12, e7aef33 |
 | Setup and hold, O1, O0 and shift, SS and FF, routed | met | not run (no routed layout) | none |
-| Core clock skew, O1, SS | at most 80 ps | 61 ps (estimate, estimated wires) | r11, e7aef33 |
-| Core clock insertion, O1, SS | at most 350 ps | 372 ps (estimate, estimated wires), missed | r11, e7aef33 |
+| Core clock skew, O1, SS | at most 80 ps | 61 ps (estimated wires, r11); 98 ps between the flops of the worst path at global route (r12), missed | r11 and r12, e7aef33 |
+| Core clock insertion, O1, SS | at most 350 ps | 372 ps (estimated wires, r11); 387.7 ps at a flop of the worst path at global route (r12), missed | r11 and r12, e7aef33 |
 | Core clock skew and insertion, O0, and at FF | 80 ps, 350 ps | not run (needs the routed SPEF) | none |
 | SLVT share of cells | at most 28% | 18.91% of 78,245 cells | r10, e7aef33 |
 | Start utilization | 52% | 0.531 on the first outline, 0.520 on 110.16 x 440.64 um | r10 and r11, e7aef33 |
 | Static IR drop | at most 3% per rail | not run | none |
 | DRC, LVS, antennas | clean | not run | none |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest phase 471 ps, bench passes, 8 seeds | r10, e7aef33 |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest phase 471 ps, bench passes, 8 seeds | `make sim-mux-switch` in the r12 session, e7aef33 |
 | Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit | r10 database after the tree, e7aef33 |
-| Four-state reset simulation | no control output unknown | pass (it first found IRQ_STATUS unknown after a two-cycle register-port reset, fixed in f1546b1) | e7aef33 |
-| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `signoff --early`, CI run at c7e72b9 |
+| Four-state reset simulation | no control output unknown | pass (it first found IRQ_STATUS unknown after a two-cycle register-port reset, fixed in f1546b1) | `make sim-four-state` in the r12 session, e7aef33 |
+| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `signoff --early`, CI run at 1b7fdec |
 
-Open: the routed layout. Run r11 repeats the flow on the outline re-derived at the freeze and stopped after the tree repair in O1, so the whole `signoff run`, the routed timing of every mode and corner, IR drop, DRC, LVS and antennas, and the own clock script on the routed SPEF have not been run on this RTL. The core clock insertion misses 350 ps on estimated wires, and the packet switch's port registers spread beyond 5% of the `pkt_clk` period, so both are expected misses of the routed run.
+Open: the routed layout. Run r12 found calendar 1's pins off the M4 tracks, which stopped detailed routing (DRT-0255), and after a one-off move of the macro the router needed about 33 minutes a pass and left 30,537 violations after its second pass, when it was stopped. The floorplan and global routing have been changed for the next run (see the run record). The whole `signoff run`, the routed timing of every mode and corner, IR drop, DRC, LVS and antennas, and the own clock script on the routed SPEF have not been run on this RTL. At global route the worst setup path misses by 71 ps, 98 ps of it skew between two taps of the core tree, and the core insertion reaches 388 ps, so timing and the core tree targets are expected misses of the routed run. The packet switch's port registers now spread from 227 to 346 ps (estimated wires), still beyond 5% of the `pkt_clk` period around their mean.
 
 Figures for paths through the macros rest on their typical-only views and are estimates. The run records in [runs/](runs/README.rst) give the reports behind each figure. The design is one flat level, so there is no hierarchy to time flat.
 
@@ -70,6 +71,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make sim-four-state sim-scan-shift sim-mux-switch` | own simulations |
 | `make checks-negative sim-negative` | each own check on its bad input, which must fail |
 | `make image` | layout picture of the placed database |
+| `make image-routed` | picture of the routing layers of the final GDS |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
