@@ -29,6 +29,7 @@ r09  `r09_first_global_route.rst`_  ce2ebb0      global route     -171.6      -1
 r10  `r10_frozen_rtl_first.rst`_    e7aef33      global route     +0.40       0.0         +11.5      not done   none    11,291 after tree (56% util.)
 r11  `r11_frozen_outline.rst`_      e7aef33      tree repair o1   +3.15       0.0         +11.33     0.099      none    11,525 after repair (55% util.)
 r12  `r12_first_routed.rst`_        e7aef33      det. route, 2 p. -71.11      -636.82     +12.02     0 edges    30,537  11,621 after repair (55% util.)
+r13  `r13_track_fix_rebuild.rst`_   e7aef33      det. route, 2 p. -19.25      -19.42      +0.19      0 edges    19,669  11,616 after repair (55% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -43,3 +44,4 @@ r12  `r12_first_routed.rst`_        e7aef33      det. route, 2 p. -71.11      -6
 .. _r10_frozen_rtl_first.rst: r10_frozen_rtl_first_outline.rst
 .. _r11_frozen_outline.rst: r11_frozen_outline.rst
 .. _r12_first_routed.rst: r12_first_routed.rst
+.. _r13_track_fix_rebuild.rst: r13_track_fix_rebuild.rst

@@ -8,9 +8,9 @@ The picture is the placed design of run r11 on the outline of the RTL freeze (ma
 
 ## Status
 
-The RTL is frozen (see below). The furthest run, r12, reached the second pass of detailed routing, so no routed database or GDS exists and the whole `signoff run` has not been made on any layout. The block is **not signed off**: the misses and the checks not yet run stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
+The RTL is frozen (see below). Run r12 reached the second pass of detailed routing, and run r13, the rebuild with the committed flow, reached the third pass of detailed routing, so no routed database or GDS exists and the whole `signoff run` has not been made on any layout. The block is **not signed off**: the misses and the checks not yet run stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
 
-The following table gives the targets against the measured results. Runs r10 to r12 use the frozen RTL of commit e7aef33.
+The following table gives the targets against the measured results. Runs r10 to r13 use the frozen RTL of commit e7aef33.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -21,11 +21,11 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Mutants, control logic | at least 70% | 90% (18 of 20) | `signoff --only mutants`, CI run at 1b7fdec |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup at SS in O1, placed, ideal clocks | met | WNS -23.0 ps, one endpoint (+0.65 ps on the first outline, r10) | r11, e7aef33 |
-| Setup and hold after the tree, estimated wires | met | O1 WNS +0.80 ps, hold +11.83 ps at FF; O0 +0.80 ps and +11.74 ps | r12, e7aef33 |
-| Setup and hold at global route, O1, SS (hold FF) | met | WNS -71.11 ps, TNS -636.82 ps, hold +12.02 ps, estimate | r12, e7aef33 |
+| Setup and hold after the tree, estimated wires | met | O1 WNS -13.60 ps, hold +9.87 ps at FF; O0 +1.36 ps and +12.00 ps | r13, e7aef33 |
+| Setup and hold at global route, O1, SS (hold FF) | met | WNS -19.25 ps, TNS -19.42 ps, hold +0.19 ps, estimate (r12: -71.11 ps) | r13, e7aef33 |
 | Setup and hold, O1, O0 and shift, SS and FF, routed | met | not run (no routed layout) | none |
-| Core clock skew, O1, SS | at most 80 ps | 61 ps (estimated wires, r11); 98 ps between the flops of the worst path at global route (r12), missed | r11 and r12, e7aef33 |
-| Core clock insertion, O1, SS | at most 350 ps | 372 ps (estimated wires, r11); 387.7 ps at a flop of the worst path at global route (r12), missed | r11 and r12, e7aef33 |
+| Core clock skew, O1, SS | at most 80 ps | registers 356 to 418 ps after the tree (estimated wires), 96 ps between the flops of the worst path at global route, missed | r13, e7aef33 |
+| Core clock insertion, O1, SS | at most 350 ps | 418 ps at the registers, 404 ps at the macros, after the tree (estimated wires), missed | r13, e7aef33 |
 | Core clock skew and insertion, O0, and at FF | 80 ps, 350 ps | not run (needs the routed SPEF) | none |
 | SLVT share of cells | at most 28% | 18.91% of 78,245 cells | r10, e7aef33 |
 | Start utilization | 52% | 0.531 on the first outline, 0.520 on 110.16 x 440.64 um | r10 and r11, e7aef33 |
@@ -36,7 +36,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Four-state reset simulation | no control output unknown | pass (it first found IRQ_STATUS unknown after a two-cycle register-port reset, fixed in f1546b1) | `make sim-four-state` in the r12 session, e7aef33 |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `signoff --early`, CI run at 1b7fdec |
 
-Open: the routed layout. Run r12 found calendar 1's pins off the M4 tracks, which stopped detailed routing (DRT-0255), and after a one-off move of the macro the router needed about 33 minutes a pass and left 30,537 violations after its second pass, when it was stopped. The floorplan and global routing have been changed for the next run (see the run record). The whole `signoff run`, the routed timing of every mode and corner, IR drop, DRC, LVS and antennas, and the own clock script on the routed SPEF have not been run on this RTL. At global route the worst setup path misses by 71 ps, 98 ps of it skew between two taps of the core tree, and the core insertion reaches 388 ps, so timing and the core tree targets are expected misses of the routed run. The packet switch's port registers now spread from 227 to 346 ps (estimated wires), still beyond 5% of the `pkt_clk` period around their mean.
+Open: the routed layout. Run r12 found calendar 1's pins off the M4 tracks, which stopped detailed routing (DRT-0255), and after a one-off move of the macro the router needed about 33 minutes a pass and left 30,537 violations after its second pass, when it was stopped. Run r13 rebuilt the layout with the floorplan fixed and half of M2 kept back at global routing; its router left 19,669 violations after the second pass (r12: 30,537), three quarters of them in the east channel around the scheduler hub, and was stopped in the third pass when this release was made. The whole `signoff run`, the routed timing of every mode and corner, IR drop, DRC, LVS and antennas, and the own clock script on the routed SPEF have not been run on this RTL. At global route the worst setup path misses by 19 ps (r13), with 96 ps of skew between two taps of the core tree against it, and the core insertion reaches 418 ps after the tree, so timing and the core tree targets are expected misses of the routed run until the taps are balanced. The packet switch's port registers now spread from 227 to 346 ps (estimated wires), still beyond 5% of the `pkt_clk` period around their mean.
 
 Figures for paths through the macros rest on their typical-only views and are estimates. The run records in [runs/](runs/README.rst) give the reports behind each figure. The design is one flat level, so there is no hierarchy to time flat.
 
