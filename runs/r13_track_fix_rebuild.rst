@@ -139,8 +139,15 @@ Three quarters of them lie in the east channel between the bank column and
 the calendars, where the scheduler hub and the justification engine's
 per-client flop tables are placed, and the nets named most often belong to
 ``u_just_eng``. The hub's cell density, rather than the layer settings, is
-therefore what the next run must address, for example by padding or a
-partial placement blockage over those two bands.
+therefore what the next run must address. The placed picture
+(``runs/images/r13_placed.png``) shows the cause: global placement ran at a
+target density of 0.68 (the floor in ``flow/scripts/global_place.tcl``)
+while the cells fill 0.36 of the rows (10,850 of 29,744 um2), so the logic
+is packed into the middle of the die and the north and south thirds are
+nearly empty. A lower target density, or padding over those two bands, is
+the next change, and the placer's divergence at 0.55 and 0.60 on the
+192-client netlist (the reason for the floor) has to be tried again on this
+netlist.
 
 4 Not run
 =========

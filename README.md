@@ -2,15 +2,15 @@
 
 Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices of the fine-grain OTN edge chip. It takes client packets from the packet switch over a 128-bit credit link, encapsulates them in GFP-F, buffers four 16-byte blocks per client, and sends them to the ODU framer in calendar sub-slot order with stuff and overhead blocks. It is built flat as the level `prudhoe_map` on ASAP7, with a core clock of 1.0625 GHz in O1 (`clk_a`) or 622.08 MHz in O0 (`clk_b`), scan shift on `scan_clk`, six asynchronous clocks, 13 SRAM macros and about 70,000 cells at `CLIENTS` = 192.
 
-<img src="runs/images/r11_placed.png" alt="Placed layout, run r11" height="300">
+<img src="runs/images/r13_placed.png" alt="Placed layout, run r13" height="300">
 
-The picture is the placed design of run r11 on the outline of the RTL freeze (macros grey, cells coloured by unit, north up). No routed layout exists yet, and `make image-routed` draws one from the final GDS once it does. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture is the placed design of run r13 on the outline of the RTL freeze (macros grey, cells coloured by unit, north up). No routed layout exists yet, and `make image-routed` draws one from the final GDS once it does. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
 The RTL is frozen (see below). Run r12 reached the second pass of detailed routing, and run r13, the rebuild with the committed flow, reached the third pass of detailed routing, so no routed database or GDS exists and the whole `signoff run` has not been made on any layout. The block is **not signed off**: the misses and the checks not yet run stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
 
-The following table gives the targets against the measured results. Runs r10 to r13 use the frozen RTL of commit e7aef33.
+The following table gives the targets against the measured results. Runs r10 to r13 use the frozen RTL of commit e7aef33, and run r13 the flow of commit 917c0fa.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -21,11 +21,11 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Mutants, control logic | at least 70% | 90% (18 of 20) | `signoff --only mutants`, CI run at 1b7fdec |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup at SS in O1, placed, ideal clocks | met | WNS -23.0 ps, one endpoint (+0.65 ps on the first outline, r10) | r11, e7aef33 |
-| Setup and hold after the tree, estimated wires | met | O1 WNS -13.60 ps, hold +9.87 ps at FF; O0 +1.36 ps and +12.00 ps | r13, e7aef33 |
-| Setup and hold at global route, O1, SS (hold FF) | met | WNS -19.25 ps, TNS -19.42 ps, hold +0.19 ps, estimate (r12: -71.11 ps) | r13, e7aef33 |
+| Setup and hold after the tree, estimated wires | met | O1 WNS -13.60 ps, hold +9.87 ps at FF; O0 +1.36 ps and +12.00 ps | r13, e7aef33 (flow 917c0fa) |
+| Setup and hold at global route, O1, SS (hold FF) | met | WNS -19.25 ps, TNS -19.42 ps, hold +0.19 ps, estimate (r12: -71.11 ps) | r13, e7aef33 (flow 917c0fa) |
 | Setup and hold, O1, O0 and shift, SS and FF, routed | met | not run (no routed layout) | none |
-| Core clock skew, O1, SS | at most 80 ps | registers 356 to 418 ps after the tree (estimated wires), 96 ps between the flops of the worst path at global route, missed | r13, e7aef33 |
-| Core clock insertion, O1, SS | at most 350 ps | 418 ps at the registers, 404 ps at the macros, after the tree (estimated wires), missed | r13, e7aef33 |
+| Core clock skew, O1, SS | at most 80 ps | registers 356 to 418 ps after the tree (estimated wires), 96 ps between the flops of the worst path at global route, missed | r13, e7aef33 (flow 917c0fa) |
+| Core clock insertion, O1, SS | at most 350 ps | 418 ps at the registers, 404 ps at the macros, after the tree (estimated wires), missed | r13, e7aef33 (flow 917c0fa) |
 | Core clock skew and insertion, O0, and at FF | 80 ps, 350 ps | not run (needs the routed SPEF) | none |
 | SLVT share of cells | at most 28% | 18.91% of 78,245 cells | r10, e7aef33 |
 | Start utilization | 52% | 0.531 on the first outline, 0.520 on 110.16 x 440.64 um | r10 and r11, e7aef33 |
