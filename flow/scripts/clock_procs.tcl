@@ -125,3 +125,13 @@ proc add_repeaters {prefix master from to input_net step ndr} {
     }
     return $net
 }
+
+# Mean clock arrival at a list of sink pins, in ps
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}

@@ -110,6 +110,7 @@ foreach net $taps {
 # so a root buffer beside the mux and repeaters every 100 um carry the clock
 # to each group. The mux alone gave 912 ps of slew at the far end.
 set domain_trees {}
+set group_sinks {}
 set feed_step [ord::microns_to_dbu 100.0]
 foreach net $domain_roots name {pkt odu hclk} {
     set mux [[$net getFirstOutput] getInst]
@@ -145,6 +146,7 @@ foreach net $domain_roots name {pkt odu hclk} {
         }
         lappend tree_nets [$root getName]
         dict set domain_trees [$net getName] $group $root
+        dict set group_sinks $root $members
         puts "clock tree: $name $group group of $count registers"
     }
 }
@@ -168,6 +170,58 @@ foreach entry $macro_clocks {
     }
     hang_macro_clock $iterm $tree clk_macro_$index
     incr index
+}
+
+# -----------------------------------------------------------------------------
+# Far groups
+# -----------------------------------------------------------------------------
+
+# A far group's tree is shorter than its main group's, and in run r14 the
+# packet side's drop counters by the north pins were clocked 240 ps ahead of
+# the ingress logic that feeds them. A chain of buffers ahead of each far
+# root delays it until its mean arrival is within one buffer of the main
+# group's. The first buffer gives the delay of one, and the rest follow.
+# The tree builder's clones of a far root share its input and move with it.
+set_propagated_clock [all_clocks]
+set delay_buffer BUFx2_ASAP7_75t_L
+dict for {clock_net trees} $domain_trees {
+    if {![dict exists $trees far]} continue
+    set far_root [[[dict get $trees far] getFirstOutput] getInst]
+    set root_inputs {}
+    foreach iterm [loads [[$far_root findITerm A] getNet]] {
+        if {[string match *[$far_root getName] [[$iterm getInst] getName]]} {
+            lappend root_inputs $iterm
+        }
+    }
+    set chain 0
+    set needed 1
+    while {$chain < 40} {
+        estimate_parasitics -placement
+        set lag [expr {[mean_arrival [dict get $group_sinks [dict get $trees main]]] \
+            - [mean_arrival [dict get $group_sinks [dict get $trees far]]]}]
+        if {$chain == 0} {
+            set first_lag $lag
+        } else {
+            if {$chain == 1} {
+                set step [expr {$first_lag - $lag}]
+            }
+            if {$step <= 0} {
+                error "clock tree: a delay buffer on [$far_root getName] added no delay"
+            }
+            set needed [expr {int(round($lag / $step))}]
+        }
+        if {$lag < 0 || $needed < 1} break
+        for {set index 0} {$index < $needed} {incr index} {
+            incr chain
+            set delayed [add_buffer [$far_root getName]_delay_$chain $delay_buffer {*}[$far_root getLocation] \
+                [[lindex $root_inputs 0] getNet]]
+            foreach iterm $root_inputs {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+    }
+    puts [format "clock tree: %s far group %d delay buffers, mean arrival %.1f ps ahead of the main group" [$far_root getName] $chain $lag]
 }
 
 # -----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source flow/scripts/setup.tcl
 load_design 3_1_scan
 
-# Target density ten points above the rows' fill, and never below 0.55
+# Target density from the rows' fill
 set block     [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -18,9 +18,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
-# A floor of 0.68: at 0.55 and 0.60 the placer diverged (GPL-0323) on the
-# 192-client netlist and fell back to a snapshot at 0.24 overflow.
-set density [expr {max(0.68, $cell_area / $row_area + 0.10)}]
+# The target is 0.14 above the rows' fill (0.50 at 0.36), so the logic spreads
+# over the whole core. A fixed floor of 0.68 packed it into the middle third
+# in run r13, and the detailed router then failed in the east channel.
+set density [expr {$cell_area / $row_area + 0.14}]
 puts [format "global_place: rows %.0f um2, cells %.0f um2, target density %.2f" $row_area $cell_area $density]
 
 # Timing and routability modes are left off. On 80,000 cells their repair

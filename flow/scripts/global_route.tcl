@@ -49,8 +49,11 @@ repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 
-# Setup and hold repair resize and move cells after the electrical repair
-# (13 slew misses were left in run r12), so it runs once more on the routes.
+# Slew and capacitance once more, on fresh estimates of the rerouted nets.
+# A second repair_design inside the incremental round still saw the first
+# routes and found nothing, while the estimates at the end of run r13 showed
+# 32 pins over the slew limit. Repair on fresh estimates left none.
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
