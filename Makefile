@@ -115,10 +115,11 @@ $(eval $(call stage,5_1_grouted,$(BUILD_DIR)/4_3_repaired_o0.odb,global_route,fl
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
 $(eval $(call stage,5_2_routed,$(BUILD_DIR)/5_1_grouted.odb,detail_route,,$(ROUTE_ITERATIONS)))
-$(eval $(call stage,6_final,$(BUILD_DIR)/5_2_routed.odb,finish))
+$(eval $(call stage,5_3_eco,$(BUILD_DIR)/5_2_routed.odb,eco,flow/scripts/clock_cells.tcl flow/scripts/clock_procs.tcl $(SDC_FILES),$(ROUTE_ITERATIONS)))
+$(eval $(call stage,6_final,$(BUILD_DIR)/5_3_eco.odb,finish))
 
 cts: $(BUILD_DIR)/4_3_repaired_o0.odb
-route: $(BUILD_DIR)/5_2_routed.odb
+route: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # GDS from the final DEF, the cells' GDS and the macros' LEF. The fakeram and
