@@ -114,6 +114,15 @@ stage  = "layout"
 reason = "scan flops, their enables and the eight chains are inserted after global placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the register port accepts NONSEQ and SEQ alike and ignores IDLE and BUSY, so only HTRANS[1] is decoded"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
@@ -139,8 +148,8 @@ reason = "level handshakes between the packet side, the core and the register po
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ing_link/drop_count_gray", "u_ing_link/drop_count[15]"]
-reason = "Gray-coded drop counter read by the register port; synthesis merges its top bit with the binary count's"
+from   = ["u_ing_link/drop_count_gray"]
+reason = "Gray-coded drop counter read by the register port"
 
 [[crossing]]
 scheme   = "synchroniser"
