@@ -19,7 +19,7 @@ export BUILD_DIR NUM_CORES
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final gds report image image-routed check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds report image image-routed check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
 all: report
 
 # -----------------------------------------------------------------------------
@@ -115,11 +115,16 @@ $(eval $(call stage,5_1_grouted,$(BUILD_DIR)/4_3_repaired_o0.odb,global_route,fl
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
 $(eval $(call stage,5_2_routed,$(BUILD_DIR)/5_1_grouted.odb,detail_route,,$(ROUTE_ITERATIONS)))
+$(eval $(call stage,6_final,$(BUILD_DIR)/5_2_routed.odb,finish))
+
+# Timing and slew repair on the extracted routes. Its detailed routing also
+# reruns every region that still holds a violation, so it is left out of the
+# chain to GDS until the first routing leaves few.
 $(eval $(call stage,5_3_eco,$(BUILD_DIR)/5_2_routed.odb,eco,flow/scripts/clock_cells.tcl flow/scripts/clock_procs.tcl $(SDC_FILES),$(ROUTE_ITERATIONS)))
-$(eval $(call stage,6_final,$(BUILD_DIR)/5_3_eco.odb,finish))
+eco: $(BUILD_DIR)/5_3_eco.odb
 
 cts: $(BUILD_DIR)/4_3_repaired_o0.odb
-route: $(BUILD_DIR)/5_3_eco.odb
+route: $(BUILD_DIR)/5_2_routed.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # GDS from the final DEF, the cells' GDS and the macros' LEF. The fakeram and

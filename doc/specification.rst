@@ -895,7 +895,9 @@ The tree is built with the clock wire estimated on M5 (19.3 ohm/um and
 gates and OR gate and every clock buffer are SLVT, and the flops stay LVT.
 ``pkt_clk``, ``odu_clk`` and ``hclk`` each get a tree of their own below
 their test mux, built in a second step, and the two-clock register files'
-clock pins hang on those trees as on the core tree. The switch's port
+clock pins hang on those trees as on the core tree. A domain's registers
+more than 120 um from its median height form a far group with a root of
+its own, which is delayed to the main group's mean arrival. The switch's port
 registers must see ``pkt_clk`` within 5% of its period of the mean arrival,
 and the framer's port registers ``odu_clk`` likewise.
 
