@@ -96,6 +96,7 @@ proc edges_of {pin} {
 # passes it too, so the combinational arc is looked for before the register
 # arcs.
 set tree_drivers [list [get_pins $root]]
+set loaded_drivers {}
 set sinks  {}
 set others {}
 set visited {}
@@ -105,6 +106,7 @@ while {[llength $front]} {
     foreach driver $front {
         set wires [edges_of $driver]
         if {![dict exists $wires wire]} continue
+        lappend loaded_drivers $driver
         foreach load [dict get $wires wire] {
             set roles [edges_of $load]
             if {[dict exists $roles combinational]} {
@@ -138,11 +140,14 @@ if {!$estimate} {
     foreach line [split $text \n] {
         if {[regexp {^\s+(\S+)\s*$} $line -> name]} { dict set unannotated $name 1 }
     }
+    # The tree builder's dummy loads (clkload*) drive nothing, so their
+    # outputs carry no net and are left out.
     set bare 0
-    foreach driver $tree_drivers {
+    foreach driver $loaded_drivers {
         if {[dict exists $unannotated [get_full_name $driver]]} { incr bare }
     }
-    judge [expr {$bare == 0}] "$bare of [llength $tree_drivers] tree nets without parasitics"
+    judge [expr {$bare == 0}] "$bare of [llength $loaded_drivers] tree nets without parasitics"
+    note [format "%-12s %d" "Unloaded outputs" [expr {[llength $tree_drivers] - [llength $loaded_drivers]}]]
 }
 
 # -----------------------------------------------------------------------------
