@@ -30,7 +30,11 @@ r10  `r10_frozen_rtl_first.rst`_    e7aef33      global route     +0.40       0.
 r11  `r11_frozen_outline.rst`_      e7aef33      tree repair o1   +3.15       0.0         +11.33     0.099      none    11,525 after repair (55% util.)
 r12  `r12_first_routed.rst`_        e7aef33      det. route, 2 p. -71.11      -636.82     +12.02     0 edges    30,537  11,621 after repair (55% util.)
 r13  `r13_track_fix_rebuild.rst`_   e7aef33      det. route, 2 p. -19.25      -19.42      +0.19      0 edges    19,669  11,616 after repair (55% util.)
+r14  `r14_spread_placement.rst`_    e7aef33      GDS, sign-off    -9.62       -9.62       -0.20      0 edges    785     11,745 after repair (56% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
+
+The file ``signoff.csv`` holds the main figures of run r14's sign-off. It is
+written by ``signoff run --record`` and read by the run's record check.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -45,3 +49,4 @@ r13  `r13_track_fix_rebuild.rst`_   e7aef33      det. route, 2 p. -19.25      -1
 .. _r11_frozen_outline.rst: r11_frozen_outline.rst
 .. _r12_first_routed.rst: r12_first_routed.rst
 .. _r13_track_fix_rebuild.rst: r13_track_fix_rebuild.rst
+.. _r14_spread_placement.rst: r14_spread_placement.rst

@@ -2,41 +2,45 @@
 
 Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices of the fine-grain OTN edge chip. It takes client packets from the packet switch over a 128-bit credit link, encapsulates them in GFP-F, buffers four 16-byte blocks per client, and sends them to the ODU framer in calendar sub-slot order with stuff and overhead blocks. It is built flat as the level `prudhoe_map` on ASAP7, with a core clock of 1.0625 GHz in O1 (`clk_a`) or 622.08 MHz in O0 (`clk_b`), scan shift on `scan_clk`, six asynchronous clocks, 13 SRAM macros and about 70,000 cells at `CLIENTS` = 192.
 
-<img src="runs/images/r13_placed.png" alt="Placed layout, run r13" height="300">
+<img src="runs/images/r14_routed.png" alt="Routed layout, run r14" height="300">
 
-The picture is the placed design of run r13 on the outline of the RTL freeze (macros grey, cells coloured by unit, north up). No routed layout exists yet, and `make image-routed` draws one from the final GDS once it does. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows the routing layers M2 to M7 of run r14's GDS on the outline of the RTL freeze (north up), drawn by `make image-routed`; the placed picture is `runs/images/r14_placed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below). Run r12 reached the second pass of detailed routing, and run r13, the rebuild with the committed flow, reached the third pass of detailed routing, so no routed database or GDS exists and the whole `signoff run` has not been made on any layout. The block is **not signed off**: the misses and the checks not yet run stand in [signoff/pending](signoff/pending) with their figures, and the table below gives each target against the measured result.
+The RTL is frozen (see below). Run r14 is the first layout taken to GDS and through the whole `signoff run` in `o1`, `o0` and `shift` at SS, TT and FF, and through every own check and simulation. The block is **not signed off**: the run ended SIGNOFF FAIL, because the pending list still held rows for eleven checks that then passed (equiv, rtl, structure, placement, macros, grid, antenna, power, corners, parasitics, record). Those rows are removed, and each of the eight checks that missed (gatesim, routing, ir, drc, lvs, slack, clocks, electrical) stands in [signoff/pending](signoff/pending) with its figure and cause; the run has not been repeated with the new list. The table below gives each target against the measured result.
 
-The following table gives the targets against the measured results. Runs r10 to r13 use the frozen RTL of commit e7aef33, and run r13 the flow of commit 917c0fa.
+The following table gives the targets against the measured results. Runs r10 to r14 use the frozen RTL of commit e7aef33, and run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff --only bench`, CI run at 1b7fdec |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff --only bench`, CI run at 1b7fdec |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.3% of branches | `signoff --only coverage`, CI run at 1b7fdec |
-| Mutants, all modules | at least 85% | 86.7% (26 of 30) | `signoff --only mutants`, CI run at 1b7fdec |
-| Mutants, control logic | at least 70% | 90% (18 of 20) | `signoff --only mutants`, CI run at 1b7fdec |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff run`, r14 |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff run`, r14 |
+| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.3% of branches | `signoff run`, r14 |
+| Mutants | at least 85% of all, 70% of control | 86.7% of all (26 of 30), 90% of control (18 of 20) | `signoff run`, r14 |
+| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 0 of 24 runs pass: the bench judges power-up values at the first edge, and a GFP type field of random value reaches the egress | `signoff run`, r14 |
+| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `signoff run`, r14 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
-| Setup at SS in O1, placed, ideal clocks | met | WNS -23.0 ps, one endpoint (+0.65 ps on the first outline, r10) | r11, e7aef33 |
-| Setup and hold after the tree, estimated wires | met | O1 WNS -13.60 ps, hold +9.87 ps at FF; O0 +1.36 ps and +12.00 ps | r13, e7aef33 (flow 917c0fa) |
-| Setup and hold at global route, O1, SS (hold FF) | met | WNS -19.25 ps, TNS -19.42 ps, hold +0.19 ps, estimate (r12: -71.11 ps) | r13, e7aef33 (flow 917c0fa) |
-| Setup and hold, O1, O0 and shift, SS and FF, routed | met | not run (no routed layout) | none |
-| Core clock skew, O1, SS | at most 80 ps | registers 356 to 418 ps after the tree (estimated wires), 96 ps between the flops of the worst path at global route, missed | r13, e7aef33 (flow 917c0fa) |
-| Core clock insertion, O1, SS | at most 350 ps | 418 ps at the registers, 404 ps at the macros, after the tree (estimated wires), missed | r13, e7aef33 (flow 917c0fa) |
-| Core clock skew and insertion, O0, and at FF | 80 ps, 350 ps | not run (needs the routed SPEF) | none |
-| SLVT share of cells | at most 28% | 18.91% of 78,245 cells | r10, e7aef33 |
-| Start utilization | 52% | 0.531 on the first outline, 0.520 on 110.16 x 440.64 um | r10 and r11, e7aef33 |
-| Static IR drop | at most 3% per rail | not run | none |
-| DRC, LVS, antennas | clean | not run | none |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest phase 471 ps, bench passes, 8 seeds | `make sim-mux-switch` in the r12 session, e7aef33 |
-| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit | r10 database after the tree, e7aef33 |
-| Four-state reset simulation | no control output unknown | pass (it first found IRQ_STATUS unknown after a two-cycle register-port reset, fixed in f1546b1) | `make sim-four-state` in the r12 session, e7aef33 |
-| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `signoff --early`, CI run at 1b7fdec |
+| Setup and hold after the tree, estimated wires | met | O1 WNS +0.27 ps, hold +11.43 ps at FF; O0 +24.43 ps and +12.01 ps | r14 |
+| Setup and hold at global route, O1, SS (hold FF) | met | WNS -9.62 ps, TNS -9.62 ps, hold -0.20 ps, estimate (r13: -19.25 ps) | r14 |
+| Setup, routed, O1 and O0 at SS | met | -36.2 ps (216 endpoints in O1, 6 in O0), estimate | `signoff run`, r14 |
+| Hold, routed, O1 and O0 at FF | met | -0.5 ps at one macro input, estimate | `signoff run`, r14 |
+| Hold, routed, shift | met | -140.5 ps, 94 to 113 endpoints; output hold -105 ps | `signoff run`, r14 |
+| Slew and capacitance, routed | within Liberty's limits | 1,037 pins over 320 ps at SS (worst 452 ps), 6 outputs over their capacitance | `signoff run`, r14 |
+| Core clock skew, O1 and O0 | at most 80 ps | 82.2 ps at SS, 75.5 ps at FF (registers 358.2 to 440.4 ps at SS) | `make check-clock-tree`, r14 |
+| Core clock insertion, O1 and O0 | at most 350 ps | 440.4 ps at SS, 327.8 ps at FF | `make check-clock-tree`, r14 |
+| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | 9 of 168 `pkt_clk` port registers beyond 64 ps, worst 67.9 ps at SS; clock slew at TT up to 108.6 ps against 60 ps | `signoff run`, r14 |
+| SLVT share of cells | at most 28% | 18.60% of 80,104 cells | `make check-vt-share`, r14 |
+| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5575 final | `make check-utilization`, r14 |
+| Static IR drop | at most 3% per rail | VDD 4.58% (32.1 mV) at the east register file, VSS within, estimate | `signoff run`, r14 |
+| Detailed routing | no violation | 785 violations after the fourth pass | r14 |
+| DRC, LVS, antennas | clean | DRC 64 markers in 12 rules on 108 of 540 windows; LVS 62 shorts; antennas pass | `signoff run`, r14 |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest phase 471 ps, bench passes, 8 seeds | `make sim-mux-switch`, r14 session |
+| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make sim-scan-shift`, r14 |
+| Four-state reset simulation | no control output unknown | pass | `make sim-four-state`, r14 session |
+| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 5dec719 |
 
-Open: the routed layout. Run r12 found calendar 1's pins off the M4 tracks, which stopped detailed routing (DRT-0255), and after a one-off move of the macro the router needed about 33 minutes a pass and left 30,537 violations after its second pass, when it was stopped. Run r13 rebuilt the layout with the floorplan fixed and half of M2 kept back at global routing; its router left 19,669 violations after the second pass (r12: 30,537), three quarters of them in the east channel around the scheduler hub, and was stopped in the third pass when this release was made. The whole `signoff run`, the routed timing of every mode and corner, IR drop, DRC, LVS and antennas, and the own clock script on the routed SPEF have not been run on this RTL. At global route the worst setup path misses by 19 ps (r13), with 96 ps of skew between two taps of the core tree against it, and the core insertion reaches 418 ps after the tree, so timing and the core tree targets are expected misses of the routed run until the taps are balanced. The packet switch's port registers now spread from 227 to 346 ps (estimated wires), still beyond 5% of the `pkt_clk` period around their mean.
+The router stopped after its fourth pass, as set, with 785 violations, most of them in the east channel at y 140 to 200 um, so the layout is not yet clean and the shorts and DRC markers come from there. Routed setup misses by 36 ps where the packet clock's far group meets the drop counter, and the core tree keeps its insertion of 440 ps at SS, since its taps were not changed in this run. The ECO stage (`make eco`) repairs setup, hold, slew and the clock driver on the extracted routes and reroutes the changed nets; on run r13's routes it took setup from -73.4 to -2.7 ps on its estimates, but it is not in the chain to GDS, because its routing step reruns every region that still holds a violation. The gate-level bench fails on every run and needs a fix of the bench's first-cycle checks and a trace of the random GFP type field, which RTL simulation hides.
 
 Figures for paths through the macros rest on their typical-only views and are estimates. The run records in [runs/](runs/README.rst) give the reports behind each figure. The design is one flat level, so there is no hierarchy to time flat.
 
@@ -65,7 +69,8 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make place` | scan replacement, global placement, chain stitching, repair, detailed placement |
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, taps and trees, then repair at SS and FF in O1 and O0 |
-| `make route` | global routing with repair and antennas, then detailed routing (`ROUTE_ITERATIONS`) |
+| `make route` | global routing with repair and antennas, then detailed routing (`ROUTE_ITERATIONS`, the last pass, 64 by default and 3 in run r14) |
+| `make eco` | timing and slew repair on the extracted routes, then routing of the changed nets (not in the chain to GDS) |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
 | `make sim-four-state sim-scan-shift sim-mux-switch` | own simulations |
@@ -77,7 +82,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | every stage to GDS, the whole `signoff run`, and every own check and simulation |
 
-A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff ROUTE_ITERATIONS=3` rebuilds run r14 from a clean checkout. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
