@@ -30,30 +30,15 @@ mkdir -p "$out"
 rm -f "$out/four_state.log" "$out/four_state.vvp"
 
 # -----------------------------------------------------------------------------
-# Sources
+# Build
 # -----------------------------------------------------------------------------
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-test ${#rtl[@]} -gt 0 || { echo "four_state: no RTL in design.json"; exit 1; }
-
-# A defect case is a sed script applied to a copy of one RTL file
-source verify/defect_case.sh
-if [ -n "$case_file" ]; then
-    apply_defect_case four_state
-fi
-
-verify/asap7_models.sh "$out/models" >/dev/null
-models=("$out"/models/asap7_*.v "$out"/models/fakeram*.v tb/models/fakeregfile_64x64.v)
+source verify/common/bench_icarus.sh
+icarus_build four_state
 
 # -----------------------------------------------------------------------------
-# Build and run
+# Run
 # -----------------------------------------------------------------------------
-
-iverilog -g2012 -I verify/common -s four_state_tb -o "$out/four_state.vvp" \
-    verify/four_state/four_state_tb.sv "${rtl[@]}" "${models[@]}" > "$out/four_state_build.log" 2>&1 || true
-grep -v -e 'sorry: ifnone with an edge-sensitive path' -e 'Using SystemVerilog .N bit vector' \
-    "$out/four_state_build.log" || true
-test -s "$out/four_state.vvp" || { echo "four_state: build failed"; exit 1; }
 
 status=0
 timeout 600 vvp -n "$out/four_state.vvp" +seed=$seed +window_ns=$window_ns > "$out/four_state.log" 2>&1 || status=$?

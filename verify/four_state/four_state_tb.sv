@@ -10,25 +10,11 @@ module four_state_tb;
   // Clocks at their O1 frequencies
   // ---------------------------------------------------------------------------
 
-  localparam real PERIOD_A    = 0.941176;
-  localparam real PERIOD_B    = 1.607510;
-  localparam real PERIOD_PKT  = 1.28;
-  localparam real PERIOD_ODU  = 1.5625;
-  localparam real PERIOD_H    = 4.0;
-  localparam real PERIOD_SCAN = 10.0;
+  `include "bench_periods.svh"
 
-  localparam real RESET_NS       = 16.0;
-  localparam real INIT_LIMIT_NS  = 1000.0;
-  localparam int  AHB_WAIT_LIMIT = 2000;
+  localparam real INIT_LIMIT_NS = 1000.0;
 
   integer ahb_reset_cycles = 2;
-
-  reg clk_a = 1'b0;
-  reg clk_b = 1'b0;
-  reg pkt_clk = 1'b0;
-  reg odu_clk = 1'b0;
-  reg hclk = 1'b0;
-  reg scan_clk = 1'b0;
 
   integer seed = 1;
   integer draw;
@@ -57,83 +43,7 @@ module four_state_tb;
   reg          odu_rst_n;
   reg          ahb_hresetn;
 
-  reg          ing_valid = 1'b0;
-  reg  [127:0] ing_data = 128'd0;
-  reg          ing_sop = 1'b0;
-  reg          ing_eop = 1'b0;
-  reg  [3:0]   ing_empty = 4'd0;
-  reg  [7:0]   ing_client = 8'd0;
-  reg  [13:0]  ing_length = 14'd0;
-  wire         ing_ready;
-  wire         ing_credit_valid;
-  wire [7:0]   ing_credit_client;
-  wire         ing_credit_init;
-
-  wire         egr_valid;
-  wire [127:0] egr_data;
-  wire [1:0]   egr_kind;
-  wire         egr_mfs;
-  reg          egr_ready = 1'b1;
-
-  reg          ahb_hsel = 1'b0;
-  reg  [15:0]  ahb_haddr = 16'd0;
-  reg  [1:0]   ahb_htrans = 2'b00;
-  reg          ahb_hwrite = 1'b0;
-  reg  [2:0]   ahb_hsize = 3'b010;
-  reg  [31:0]  ahb_hwdata = 32'd0;
-  wire [31:0]  ahb_hrdata;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire         ahb_irq;
-
-  reg          test_mode = 1'b0;
-  reg          test_se = 1'b0;
-  reg  [7:0]   test_si = 8'd0;
-  wire [7:0]   test_so;
-
-  prudhoe_map dut (
-    .clk_a             (clk_a),
-    .clk_b             (clk_b),
-    .pkt_clk           (pkt_clk),
-    .odu_clk           (odu_clk),
-    .hclk              (hclk),
-    .scan_clk          (scan_clk),
-    .core_rst_n        (core_rst_n),
-    .pkt_rst_n         (pkt_rst_n),
-    .odu_rst_n         (odu_rst_n),
-    .ing_valid         (ing_valid),
-    .ing_data          (ing_data),
-    .ing_sop           (ing_sop),
-    .ing_eop           (ing_eop),
-    .ing_empty         (ing_empty),
-    .ing_client        (ing_client),
-    .ing_length        (ing_length),
-    .ing_ready         (ing_ready),
-    .ing_credit_valid  (ing_credit_valid),
-    .ing_credit_client (ing_credit_client),
-    .ing_credit_init   (ing_credit_init),
-    .egr_valid         (egr_valid),
-    .egr_data          (egr_data),
-    .egr_kind          (egr_kind),
-    .egr_mfs           (egr_mfs),
-    .egr_ready         (egr_ready),
-    .ahb_hresetn       (ahb_hresetn),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (ahb_hsize),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_irq           (ahb_irq),
-    .test_mode         (test_mode),
-    .test_se           (test_se),
-    .test_si           (test_si),
-    .test_so           (test_so)
-  );
+  `include "bench_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -275,35 +185,17 @@ module four_state_tb;
   // Register port
   // ---------------------------------------------------------------------------
 
-  integer transfers = 0;
+  `include "bench_ahb.svh"
 
-  // Address phase at a falling edge, then wait for the data phase to end
-  task ahb_transfer(input bit write, input [15:0] address, input [31:0] wdata,
-                    input bit check_value, input [31:0] expected);
-    integer waits;
-    @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    waits = 0;
-    while (ahb_hreadyout !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
-      @(negedge hclk);
-      waits = waits + 1;
-    end
-    transfers = transfers + 1;
-    if (waits >= AHB_WAIT_LIMIT)
-      fail($sformatf("register port: 0x%04h not answered in %0d hclk cycles", address, AHB_WAIT_LIMIT));
-    else if (ahb_hresp !== 1'b0)
-      fail($sformatf("register port: 0x%04h answered %b", address, ahb_hresp));
-    else if (!write) begin
-      known(^ahb_hrdata === 1'bx, $sformatf("ahb_hrdata of 0x%04h", address));
-      if (check_value && ahb_hrdata !== expected)
-        fail($sformatf("register port: 0x%04h reads 0x%08h, 0x%08h expected", address, ahb_hrdata, expected));
+  // Read data must be known and, where given, equal to the expected value
+  task ahb_check(input bit write, input [15:0] address, input [31:0] wdata,
+                 input bit check_value, input [31:0] expected);
+    reg [31:0] rdata;
+    ahb_transfer(write, address, wdata, rdata);
+    if (ahb_answered && !write) begin
+      known(^rdata === 1'bx, $sformatf("ahb_hrdata of 0x%04h", address));
+      if (check_value && rdata !== expected)
+        fail($sformatf("register port: 0x%04h reads 0x%08h, 0x%08h expected", address, rdata, expected));
     end
   endtask
 
@@ -311,32 +203,8 @@ module four_state_tb;
   // Reset sequence and window
   // ---------------------------------------------------------------------------
 
-  realtime release_time;
   realtime init_time;
   integer  init_cycles;
-
-  // Every reset for exactly its minimum length, unless told otherwise
-  task reset_all();
-    #1.0;
-    core_rst_n = 1'b0;
-    pkt_rst_n = 1'b0;
-    odu_rst_n = 1'b0;
-    fork
-      begin
-        @(negedge hclk);
-        ahb_hresetn = 1'b0;
-        repeat (ahb_reset_cycles) @(negedge hclk);
-        ahb_hresetn = 1'b1;
-      end
-      begin
-        #(RESET_NS);
-        core_rst_n = 1'b1;
-        pkt_rst_n = 1'b1;
-        odu_rst_n = 1'b1;
-        release_time = $realtime;
-      end
-    join
-  endtask
 
   task wait_credit_init();
     while (ing_credit_init !== 1'b1 && $realtime < release_time + INIT_LIMIT_NS)
@@ -356,25 +224,25 @@ module four_state_tb;
   endtask
 
   initial begin
-    reset_all();
+    reset_all(ahb_reset_cycles);
     wait_credit_init();
     @(posedge pkt_clk);
     checking = 1'b1;
     $display("note: %0.3f ns: reset released at %0.3f ns, ing_credit_init at %0.3f ns, window of %0.0f ns opens",
              $realtime, release_time, init_time, window_ns);
 
-    ahb_transfer(1'b0, 16'h0000, 32'd0, 1'b1, 32'h5052_4D31);
-    ahb_transfer(1'b0, 16'h0010, 32'd0, 1'b0, 32'd0);
-    ahb_transfer(1'b0, 16'h0004, 32'd0, 1'b1, 32'd0);
-    ahb_transfer(1'b0, 16'h0008, 32'd0, 1'b1, 32'd7680);
-    ahb_transfer(1'b1, 16'h0018, 32'h7, 1'b0, 32'd0);
-    ahb_transfer(1'b0, 16'h0018, 32'd0, 1'b1, 32'h7);
-    ahb_transfer(1'b0, 16'h0014, 32'd0, 1'b0, 32'd0);
-    ahb_transfer(1'b0, 16'h0020, 32'd0, 1'b0, 32'd0);
+    ahb_check(1'b0, 16'h0000, 32'd0, 1'b1, 32'h5052_4D31);
+    ahb_check(1'b0, 16'h0010, 32'd0, 1'b0, 32'd0);
+    ahb_check(1'b0, 16'h0004, 32'd0, 1'b1, 32'd0);
+    ahb_check(1'b0, 16'h0008, 32'd0, 1'b1, 32'd7680);
+    ahb_check(1'b1, 16'h0018, 32'h7, 1'b0, 32'd0);
+    ahb_check(1'b0, 16'h0018, 32'd0, 1'b1, 32'h7);
+    ahb_check(1'b0, 16'h0014, 32'd0, 1'b0, 32'd0);
+    ahb_check(1'b0, 16'h0020, 32'd0, 1'b0, 32'd0);
 
     #(window_ns - ($realtime - init_time));
     checking = 1'b0;
-    ahb_transfer(1'b0, 16'h0010, 32'd0, 1'b1, 32'h8);
+    ahb_check(1'b0, 16'h0010, 32'd0, 1'b1, 32'h8);
 
     $display("note: %0.3f ns: checked %0d pkt_clk, %0d odu_clk and %0d hclk cycles, %0d blocks, %0d credits, %0d register transfers",
              $realtime, pkt_cycles, odu_cycles, hclk_cycles, blocks, credits, transfers);

@@ -5,20 +5,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=""
-case_file=""
-case_target=""
-seeds="1 2 3 4 5 6 7 8"
-while [ $# -gt 0 ]; do
-    case $1 in
-        --out)   out=$2; shift 2 ;;
-        --case)  case_file=$2; shift 2 ;;
-        --on)    case_target=$2; shift 2 ;;
-        --seeds) seeds=$2; shift 2 ;;
-        *) echo "mux_select: unknown argument $1"; exit 2 ;;
-    esac
-done
-test -n "$out" || { echo "mux_select: --out DIR is required"; exit 2; }
+source verify/common/bench_args.sh
+parse_bench_args mux_select "$@"
 test -n "$seeds" || { echo "mux_select: no seeds"; exit 2; }
 
 for tool in iverilog vvp python3; do
@@ -29,30 +17,11 @@ mkdir -p "$out"
 rm -f "$out"/mux_select_seed*.log "$out/mux_select.vvp"
 
 # -----------------------------------------------------------------------------
-# Sources
-# -----------------------------------------------------------------------------
-
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-test ${#rtl[@]} -gt 0 || { echo "mux_select: no RTL in design.json"; exit 1; }
-
-# A defect case is a sed script applied to a copy of one RTL file
-source verify/defect_case.sh
-if [ -n "$case_file" ]; then
-    apply_defect_case mux_select
-fi
-
-verify/asap7_models.sh "$out/models" >/dev/null
-models=("$out"/models/asap7_*.v "$out"/models/fakeram*.v tb/models/fakeregfile_64x64.v)
-
-# -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
-iverilog -g2012 -I verify/common -s mux_select_tb -o "$out/mux_select.vvp" \
-    verify/mux_select/mux_select_tb.sv "${rtl[@]}" "${models[@]}" > "$out/mux_select_build.log" 2>&1 || true
-grep -v -e 'sorry: ifnone with an edge-sensitive path' -e 'Using SystemVerilog .N bit vector' \
-    "$out/mux_select_build.log" || true
-test -s "$out/mux_select.vvp" || { echo "mux_select: build failed"; exit 1; }
+source verify/common/bench_icarus.sh
+icarus_build mux_select
 
 # -----------------------------------------------------------------------------
 # Runs

@@ -10,29 +10,15 @@ module mux_select_tb;
   // Clocks at their O1 frequencies
   // ---------------------------------------------------------------------------
 
-  localparam real PERIOD_A    = 0.941176;
-  localparam real PERIOD_B    = 1.607510;
-  localparam real PERIOD_PKT  = 1.28;
-  localparam real PERIOD_ODU  = 1.5625;
-  localparam real PERIOD_H    = 4.0;
-  localparam real PERIOD_SCAN = 10.0;
+  `include "bench_periods.svh"
 
-  localparam real REST_NS        = PERIOD_B + PERIOD_A + PERIOD_B;
-  localparam real RESET_NS       = 16.0;
-  localparam int  ROUNDS         = 12;
-  localparam int  RESET_EVERY    = 3;
-  localparam int  POLL_LIMIT     = 400;
-  localparam int  AHB_WAIT_LIMIT = 2000;
+  localparam real REST_NS     = PERIOD_B + PERIOD_A + PERIOD_B;
+  localparam int  ROUNDS      = 12;
+  localparam int  RESET_EVERY = 3;
+  localparam int  POLL_LIMIT  = 400;
 
   localparam [15:0] REG_CONTROL = 16'h0004;
   localparam [15:0] REG_STATUS  = 16'h0010;
-
-  reg clk_a = 1'b0;
-  reg clk_b = 1'b0;
-  reg pkt_clk = 1'b0;
-  reg odu_clk = 1'b0;
-  reg hclk = 1'b0;
-  reg scan_clk = 1'b0;
 
   integer seed = 1;
   integer draw;
@@ -58,72 +44,7 @@ module mux_select_tb;
   reg          odu_rst_n = 1'b1;
   reg          ahb_hresetn = 1'b1;
 
-  wire         ing_ready;
-  wire         ing_credit_valid;
-  wire [7:0]   ing_credit_client;
-  wire         ing_credit_init;
-
-  wire         egr_valid;
-  wire [127:0] egr_data;
-  wire [1:0]   egr_kind;
-  wire         egr_mfs;
-
-  reg          ahb_hsel = 1'b0;
-  reg  [15:0]  ahb_haddr = 16'd0;
-  reg  [1:0]   ahb_htrans = 2'b00;
-  reg          ahb_hwrite = 1'b0;
-  reg  [31:0]  ahb_hwdata = 32'd0;
-  wire [31:0]  ahb_hrdata;
-  wire         ahb_hreadyout;
-  wire         ahb_hresp;
-  wire         ahb_irq;
-
-  reg          test_mode = 1'b0;
-  wire [7:0]   test_so;
-
-  prudhoe_map dut (
-    .clk_a             (clk_a),
-    .clk_b             (clk_b),
-    .pkt_clk           (pkt_clk),
-    .odu_clk           (odu_clk),
-    .hclk              (hclk),
-    .scan_clk          (scan_clk),
-    .core_rst_n        (core_rst_n),
-    .pkt_rst_n         (pkt_rst_n),
-    .odu_rst_n         (odu_rst_n),
-    .ing_valid         (1'b0),
-    .ing_data          (128'd0),
-    .ing_sop           (1'b0),
-    .ing_eop           (1'b0),
-    .ing_empty         (4'd0),
-    .ing_client        (8'd0),
-    .ing_length        (14'd0),
-    .ing_ready         (ing_ready),
-    .ing_credit_valid  (ing_credit_valid),
-    .ing_credit_client (ing_credit_client),
-    .ing_credit_init   (ing_credit_init),
-    .egr_valid         (egr_valid),
-    .egr_data          (egr_data),
-    .egr_kind          (egr_kind),
-    .egr_mfs           (egr_mfs),
-    .egr_ready         (1'b1),
-    .ahb_hresetn       (ahb_hresetn),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (3'b010),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_irq           (ahb_irq),
-    .test_mode         (test_mode),
-    .test_se           (1'b0),
-    .test_si           (8'd0),
-    .test_so           (test_so)
-  );
+  `include "bench_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -210,32 +131,7 @@ module mux_select_tb;
   // Register port
   // ---------------------------------------------------------------------------
 
-  integer transfers = 0;
-
-  // Address phase at a falling edge, then wait for the data phase to end
-  task ahb_transfer(input bit write, input [15:0] address, input [31:0] wdata, output [31:0] rdata);
-    integer waits;
-    @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = wdata;
-    waits = 0;
-    while (ahb_hreadyout !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
-      @(negedge hclk);
-      waits = waits + 1;
-    end
-    transfers = transfers + 1;
-    rdata = ahb_hrdata;
-    if (waits >= AHB_WAIT_LIMIT)
-      fail($sformatf("register port: 0x%04h not answered in %0d hclk cycles", address, AHB_WAIT_LIMIT));
-    else if (ahb_hresp !== 1'b0)
-      fail($sformatf("register port: 0x%04h answered %b", address, ahb_hresp));
-  endtask
+  `include "bench_ahb.svh"
 
   task wait_status(input [31:0] mask, input [31:0] value, input string what);
     reg [31:0] status;
@@ -279,24 +175,7 @@ module mux_select_tb;
   // third round leaves O0 through a core reset instead of MODE.
   initial begin
     reg [31:0] control;
-    #1.0;
-    core_rst_n = 1'b0;
-    pkt_rst_n = 1'b0;
-    odu_rst_n = 1'b0;
-    fork
-      begin
-        @(negedge hclk);
-        ahb_hresetn = 1'b0;
-        repeat (2) @(negedge hclk);
-        ahb_hresetn = 1'b1;
-      end
-      begin
-        #(RESET_NS);
-        core_rst_n = 1'b1;
-        pkt_rst_n = 1'b1;
-        odu_rst_n = 1'b1;
-      end
-    join
+    reset_all(2);
     wait_status(32'h7, 32'h0, "the core out of reset on clk_a");
 
     for (int round = 0; round < ROUNDS; round++) begin

@@ -5,20 +5,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=""
-case_file=""
-case_target=""
-seeds="1 2 3 4 5 6 7 8"
-while [ $# -gt 0 ]; do
-    case $1 in
-        --out)   out=$2; shift 2 ;;
-        --case)  case_file=$2; shift 2 ;;
-        --on)    case_target=$2; shift 2 ;;
-        --seeds) seeds=$2; shift 2 ;;
-        *) echo "mux_switch: unknown argument $1"; exit 2 ;;
-    esac
-done
-test -n "$out" || { echo "mux_switch: --out DIR is required"; exit 2; }
+source verify/common/bench_args.sh
+parse_bench_args mux_switch "$@"
 
 for tool in verilator python3 make; do
     command -v $tool >/dev/null || { echo "mux_switch: missing tool $tool"; exit 1; }
