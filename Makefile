@@ -223,7 +223,8 @@ bench:
 
 # The whole sign-off: every stage to GDS, the command on the final layout,
 # then the project's own checks and simulations. Each part runs even after
-# an earlier one fails, and the target fails if any did.
+# an earlier one fails, and the target fails if any did. The command's
+# figures go to runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative \
                sim-four-state sim-scan-shift sim-mux-switch sim-mux-select sim-negative \
@@ -233,7 +234,7 @@ OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative
 # Liberty with the rebuilt ones.
 signoff: $(BUILD_DIR)/6_final.gds views
 	@failed=""; \
-	signoff run $(CONFIG) -j $(NUM_CORES) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || failed="signoff"; \
+	signoff run $(CONFIG) -j $(NUM_CORES) -D build=$(BUILD_DIR) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
