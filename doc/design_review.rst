@@ -289,7 +289,9 @@ run.
        leaf levels saved (run r16's record gives each part). At global
        routing the last sink reads 533 ps, and 499 ps with every clock net
        on M6 and M7 (estimates), since each trunk stage costs 43 to 58 ps.
-       The tree stays a miss in the pending list.
+       Three further designs at the tree stage (run r17: a spine with
+       delayed bands, smaller leaf clusters, smaller taps) gained at most
+       4 ps on the last sink. The tree stays a miss in the pending list.
      - own clock skew and insertion script, which now reports each trunk
        buffer and each tap with its sinks, on run r16. Not yet run.
    * - 20

@@ -33,6 +33,7 @@ r13  `r13_track_fix_rebuild.rst`_   e7aef33      det. route, 2 p. -19.25      -1
 r14  `r14_spread_placement.rst`_    e7aef33      GDS, sign-off    -9.62       -9.62       -0.20      0 edges    785     11,745 after repair (56% util.)
 r15  `r15_eco_stages.rst`_          d436644      ECO route, 8 p.  -3.65 est.  not read    +8.08 est. not run    77      27,126 with macros (56% util.)
 r16  `r16_tree_by_count.rst`_       eb1c880      ECO route, 2 p.  +3.37 est.  not read    +8.01 est. 0 edges    12,112  27,332 with macros (56% util.)
+r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  see record  see record none       none    r16 placement
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
@@ -56,4 +57,5 @@ written by ``signoff run --record`` and read by the run's record check.
 .. _r14_spread_placement.rst: r14_spread_placement.rst
 .. _r15_eco_stages.rst: r15_eco_stages.rst
 .. _r16_tree_by_count.rst: r16_tree_by_count.rst
+.. _r17_tree_trials.rst: r17_tree_trials.rst
 .. _r14_views.rst: r14_views.rst
