@@ -300,7 +300,8 @@ run.
      - serious
      - The trunk rule keeps double spacing on M4 to M7 at the layers' own
        width.
-     - detailed routing of run r16
+     - detailed routing of run r16: no violation after nine passes, none
+       Rect Only
    * - 21
      - 9 of the 168 packet-side port registers lay beyond 5% of the period
        from their mean arrival (worst 67.9 ps at SS), because they shared
@@ -310,7 +311,9 @@ run.
        a tree of their own, delayed to the main group's mean arrival.
        Estimated after the tree, the packet side's port registers spread
        from 382.5 to 419.1 ps and the framer's from 418.9 to 430.6 ps.
-     - ``signoff`` clocks check on run r16. Not yet run.
+     - ``signoff`` clocks check on run r16: pass (packet port registers
+       within 25.6 ps of their mean against 64 ps, clock slew 56.5 ps at
+       TT)
    * - 22
      - Sign-off read hold in shift at -140.5 ps on the paths from the
        register port into the core settings, and output hold at -105 ps,
@@ -329,7 +332,8 @@ run.
        costs nothing in O1 and O0, where the domains are asynchronous to the
        core. After the tree the domains' mean arrivals lie within 25 ps of
        the core's.
-     - ``signoff`` slack check in shift on run r16. Not yet run.
+     - ``signoff`` slack check in shift on run r16: hold passes at SS, TT
+       and FF
    * - 23
      - The router stopped run r14 with 785 violations, 472 of them at x 60
        to 80 um and y 140 to 200 um, among the justification engine's nets
@@ -339,7 +343,9 @@ run.
      - The first routing now serves only the extraction for the ECO (one
        pass), and the second routing, with up to 13 passes, carries the
        result. The placement is unchanged.
-     - ``signoff`` routing, drc and lvs checks on run r16. Not yet run.
+     - ``signoff`` routing, drc and lvs checks on run r16: pass (no router
+       violation, no DRC marker outside the stock rules, no short or
+       open)
    * - 24
      - Run r14's static drop on VDD was 4.58% against 3%, with the SRAMs
        charged 3 mW above the power that their views already state.
@@ -357,7 +363,10 @@ run.
      - serious
      - The ECO stages repair setup, hold and slew on the extracted first
        routes in every mode before the final routing.
-     - ``signoff`` slack and electrical checks on run r16. Not yet run.
+     - ``signoff`` slack and electrical checks on run r16: miss (setup
+       -136.8 ps and 123 pins over the slew limit at SS). Run r16's record
+       traces both to the ECO stages: a clock edit and hold repair in one
+       session, and drivers sized on the first routing's parasitics
    * - 26
      - The bound and hold exception from the mode and reset release
        registers to the core mux's synchronizers lies inside one clock, and
@@ -391,6 +400,30 @@ run.
      - The Makefile pins the router's thread count at 12, and its pass
        counts are in the stage's content stamp.
      - ``make signoff`` from a clean checkout
+   * - 29
+     - Run r16's sign-off missed setup by 136.8 ps on the packet side's
+       reset release, through 13 hold buffers. The o1 ECO stage split a
+       clock net of the packet far group and repaired hold in the same
+       session, where the new clock nets had no parasitics, so the far
+       group looked early. That group's first delay buffer, placed at its
+       root, drives 231 um to a second root at the north end, with up to
+       491 ps of slew. 41 signal nets were over the slew limit, sized on
+       the first routing's parasitics.
+     - serious
+     - None yet. The next run makes the clock edits in a session of their
+       own, routes and extracts each mode's changes before the next mode's
+       repair, places the delay buffer beside its loads, and ends with an
+       ECO on the final routes. A trial of that ECO in o1 read +0.09 ps.
+     - ``signoff`` slack and electrical checks on the next run. Not yet
+       run.
+   * - 30
+     - The clock ports ``clk_a``, ``clk_b`` and ``scan_clk`` meet the core
+       mux's clock gates with no buffer between, which sign-off's
+       electrical check fails (every port that switches needs a buffer).
+     - moderate
+     - None yet. A buffer at each of the three ports, inserted by the
+       flow, costs about 20 ps of the core clock's insertion.
+     - ``signoff`` electrical check on the next run. Not yet run.
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

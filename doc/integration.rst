@@ -8,7 +8,7 @@ Prudhoe-MAP integration
 Prudhoe-MAP is delivered as the flat hard block ``prudhoe_map`` on ASAP7,
 with 13 fakeram macros inside. Coordinates below are in the block's own
 frame, with the origin at the lower-left corner of the die and north up
-(R0). The figures come from the routed layout of record, run r14, which is
+(R0). The figures come from the routed layout of record, run r16, which is
 not yet signed off (section 8).
 
 ======================== ===========================================
@@ -34,9 +34,10 @@ specification, section 11.
 ======
 
 The signal pins are placed by interface as the following table gives, read
-from run r14's final database. Each pin is 0.084 x 0.024 um on M4 and
-0.024 x 0.084 um on M5, and pins stand at least 0.192 um apart. The ports
-and their functions are listed in the Prudhoe-MAP interface, section 2.
+from run r16's final database (the same as run r14's). Each pin is 0.084 x
+0.024 um on M4 and 0.024 x 0.084 um on M5, and pins stand at least 0.192 um
+apart. The ports and their functions are listed in the Prudhoe-MAP
+interface, section 2.
 
 ====== ====== ===== ================= ==============================================
 Edge   Layer  Pins  Span (um)         Ports
@@ -107,10 +108,11 @@ Ports           Clock      O1 in / out     O0 in / out     Shift in / out
 The minimum input delay is 0.06 ns on ``ing_*`` and 0 elsewhere, and the
 minimum output delay is 0. In shift every budget is taken on ``scan_clk``.
 Note that the delays count from the clock's mean arrival at the block's
-port registers, not from the clock pin. In run r14 at SS that arrival is
-324.9 ps for ``pkt_clk``, 223.3 ps for ``odu_clk`` and 125.6 ps for
-``hclk``, and the core clock reaches its registers 358 to 440 ps after the
-pin at SS and at most 328 ps after it at FF. The three asynchronous resets
+port registers, not from the clock pin. In run r16 at SS that arrival is
+354.6 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.0 ps for
+``hclk``, since each domain's tree is delayed to the core tree's mean
+arrival, and the core clock reaches its registers 358.9 to 502.7 ps after
+the pin at SS and at most 386.3 ps after it at FF. The three asynchronous resets
 have no budget and are bounded inside the block (Prudhoe-MAP
 specification, section 2.1).
 
@@ -141,7 +143,8 @@ Scan uses ``test_mode``, ``test_se``, ``scan_clk``, ``test_si[7:0]`` and
 chain inputs and outputs. For shift ``test_mode`` and ``test_se`` are 1,
 the functional clocks are held low, and ``scan_clk`` reaches every scan
 flop. Each chain stays inside one clock domain, so no chain needs a lockup
-latch. The chains of run r14's final database are listed below. The
+latch. The chains of run r16's final database, stitched as in run r14,
+are listed below. The
 longest takes 21.3 us to load at 100 MHz.
 
 ===== =========== ======
@@ -178,28 +181,27 @@ VDD  29.16, 79.16          25 to 425, every 50        18
 VSS  4.16, 54.16, 104.16   50 to 400, every 50        24
 ==== ===================== ========================== =====
 
-The power and IR figures below come from the sign-off of run r14 in O1 at
+The power and IR figures below come from the sign-off of run r16 in O1 at
 TT, with the activity of the O1 workload. O0 and shift were not run for
-power. The SRAM power is only what the typical-only fakeram views state,
-so every figure here is an estimate. Run r14's sign-off also added 3 mW to
-each macro, which the current limits no longer do (the Prudhoe-MAP
-specification, section 11.4), and the table gives the total both ways.
+power. The SRAM power is only what the typical-only fakeram views state
+(the Prudhoe-MAP specification, section 11.4), so every figure here is an
+estimate.
 
 ============================================ =============
-Item, run r14, O1, TT                        Value
+Item, run r16, O1, TT                        Value
 ============================================ =============
-Total with 3 mW added to each macro          121.1 mW
-Total as the views give it                   82.1 mW
-Macros as their views give them              49.1 mW
-Static IR drop, VDD (limit 3%)               4.58%, 32.1 mV
-Static IR drop, VSS                          2.73%, 19.1 mV
+Total                                        83.5 mW
+Macros                                       49.1 mW
+Clock network                                10.0 mW
+Leakage                                      2.0 mW
+Static IR drop, VDD (limit 3%)               2.94%, 20.6 mV
+Static IR drop, VSS (limit 3%)               1.78%, 12.5 mV
 ============================================ =============
 
 The worst VDD drop lies at the egress register file ``u_egr_fifo/u_ram0``
 (108.1, 245.0 um) by the east edge, and the worst VSS drop at the ingress
-register file ``u_ing_fifo/u_ram1`` (6.3, 178.1 um). Both drops were
-computed with the 3 mW added to each macro, and have not been computed
-again with the views' power alone.
+register file ``u_ing_fifo/u_ram1`` (6.3, 178.1 um). The VDD drop leaves
+0.06% of margin, so the bump positions above must be kept.
 
 7 Views
 =======
@@ -238,9 +240,12 @@ FF     0.77 V, 0 C
 8 Open items
 ============
 
-Run r14 is not signed off. Its routing stopped with 785 violations, and it
-misses setup at SS (-36.2 ps), hold at FF (-0.5 ps) and in shift, slew and
-capacitance, the core clock's insertion and skew, the clock skew at the
-packet switch's port registers, IR drop on VDD, DRC and LVS. Each open item stands in the sign-off
-pending list (``signoff/pending``) with its figure and cause, and the views
-of a later run replace these figures once it is signed off.
+Run r16 is not signed off. Its routing, DRC, LVS, clock checks, power and
+IR drop pass. It misses setup at SS by 136.8 ps in O1 and O0, the slew
+limit at 123 pins at SS, a buffer at the three core clock ports, and the
+core clock's insertion (502.7 ps against 350 ps) and skew (143.8 ps
+against 80 ps). Each open item stands in the sign-off pending list
+(``signoff/pending``) with its figure and cause, and the views of a later
+run replace these figures once it is signed off. A later run that adds
+buffers at the clock ports will change the input capacitance of
+``clk_a``, ``clk_b`` and ``scan_clk`` in the views.

@@ -32,14 +32,16 @@ r12  `r12_first_routed.rst`_        e7aef33      det. route, 2 p. -71.11      -6
 r13  `r13_track_fix_rebuild.rst`_   e7aef33      det. route, 2 p. -19.25      -19.42      +0.19      0 edges    19,669  11,616 after repair (55% util.)
 r14  `r14_spread_placement.rst`_    e7aef33      GDS, sign-off    -9.62       -9.62       -0.20      0 edges    785     11,745 after repair (56% util.)
 r15  `r15_eco_stages.rst`_          d436644      ECO route, 8 p.  -3.65 est.  not read    +8.08 est. not run    77      27,126 with macros (56% util.)
-r16  `r16_tree_by_count.rst`_       eb1c880      ECO route, 2 p.  +3.37 est.  not read    +8.01 est. 0 edges    12,112  27,332 with macros (56% util.)
+r16  `r16_tree_by_count.rst`_       eb1c880      GDS, sign-off    -136.82     -1,433.19   +0.09      0 edges    0       27,332 with macros (56% util.)
 r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  see record  see record none       none    r16 placement
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
-`r14_views.rst`_. The file ``signoff.csv`` holds the main figures of run
-r14's sign-off. It is
-written by ``signoff run --record`` and read by the run's record check.
+`r14_views.rst`_. From r16 on, WNS, TNS and hold are sign-off's on the
+extracted final routes, and DRC counts the router's violations as well as
+the deck's. The file ``signoff.csv`` holds the main figures of run r16's
+sign-off. It is written by ``signoff run --record``, which ``make signoff``
+passes.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

@@ -201,25 +201,126 @@ routing was taken further.
 ================
 
 The second detailed routing (every net from its guide, up to 13 passes on
-12 threads) was stopped in its third pass, since the remaining passes
-would not have ended within the working window and the machine was needed
-for the continuous-integration run. The router writes nothing until its
-last pass, so no routed database exists. The following table gives the
-passes that ended beside run r15's second routing.
+12 threads) first ran in the previous working window and was stopped in
+its third pass, with nothing written. It was run again from ``5_5_eco_o0``
+with the same stamps and ended after its ninth pass with no violation, in
+2 h 31 min and at 38.4 GB at its peak. The passes that both runs ended
+gave the same counts, as the pinned thread count should. The following
+table gives each pass beside run r15's second routing.
 
-====== ================ ================
+====== ================ ==========================
 Pass   Run r15          Run r16
-====== ================ ================
-0      41,086           41,651 (34 min)
-1      12,420           12,112 (44 min)
-====== ================ ================
+====== ================ ==========================
+0      41,086           41,651 (37 min)
+1      12,420           12,112 (43 min)
+2      11,390           11,711 (32 min)
+3      798              992 (21 min)
+4      219              248 (4 min)
+5      94               79 (2 min)
+6      77               21 (4 min)
+7      77               21 (2 min)
+8      not run          0 (7 min)
+====== ================ ==========================
 
-After pass 1 no violation is Rect Only (run r15 kept 69 of its last 77 on
-the double-width trunk rule). End-of-line keep-out (4,899), spacing
-(3,486) and shorts (1,643) lead. Run r16 has no final database, GDS or
-sign-off, and its second routing must run again from ``5_5_eco_o0``.
+The 21 violations of passes 6 and 7 were spacing on M3 (9), shorts (5),
+end-of-line keep-out on M5 (3) and cut spacing (2), none Rect Only, and
+pass 8 cleared them. The antenna check found no violation. The final
+routes hold 1,144,262 um of wire and 1,153,702 vias. The finish stage and
+the GDS followed in 3 minutes.
 
-10 Simulations of this commit
+10 Sign-off of the final layout
+===============================
+
+``make signoff`` ran on the final database at commit d0e146a (whose views
+are run r16's), with ``NUM_CORES=12``. The command's own run took 66
+minutes and ended SIGNOFF FAIL, for two kinds of reason. Routing, DRC, LVS
+and clocks passed every item of their own, and failed only because the
+pending list still held run r14's rows for them. Slack and electrical
+missed, under rows that still described run r14. With the pending list
+brought to this run, the same command was run again (section 12).
+
+============================ ===================================================
+Check                        Run r16
+============================ ===================================================
+routing                      0 violations, 0 shorts, 0 opens of 84,617 nets
+drc                          0 violations on 108 of 540 windows (88,949 markers
+                             in the 17 rules that stock blocks break)
+lvs                          0 shorts, 0 opens of 84,619 nets, 0 wells untapped
+clocks                       port registers within 25.6 ps of their mean
+                             (``pkt_clk``, 64 ps allowed), 15.9 ps (``odu_clk``),
+                             3.2 ps (``hclk``); clock slew 56.5 ps at TT
+slack                        setup -136.8 ps at SS in o1 (66 endpoints) and o0
+                             (29); hold +0.09 ps, every mode and corner
+electrical                   123 pins over 320 ps at SS, 2 at TT and FF; clock
+                             ports without a buffer (clk_a, clk_b, scan_clk)
+power, ir                    83.5 mW (O1 workload, TT); drop 2.94% on VDD,
+                             1.78% on VSS (estimates)
+every other check            pass, or not applicable
+============================ ===================================================
+
+The flow's own reports (``make reports``) on the same SPEF give the
+following summary, and agree with sign-off on setup.
+
+====== ====== ========= ========== ======= ========= ======= =====
+Mode   Corner WNS (ps)  TNS (ps)   Failing Hold (ps) Failing Slew
+====== ====== ========= ========== ======= ========= ======= =====
+o1     SS     -136.82   -1,433.19  66      +24.10    0       123
+o1     FF     +120.34   0.00       0       +1.94     0       2
+o0     SS     -136.82   -1,282.76  29      +24.10    0       123
+shift  SS     +2,853.37 0.00       0       +10.74    0       123
+shift  FF     +2,848.16 0.00       0       -0.79     1       2
+====== ====== ========= ========== ======= ========= ======= =====
+
+The shift hold miss of 0.79 ps at FF is the flow's own reading. Sign-off's
+hold in shift passes.
+
+The misses were traced on the final database in sessions of their own.
+
+* The 29 packet-clock endpoints lie behind ``u_rst_sync_pkt/release_q``
+  (the reset release of the packet side's registers), through 11 hold
+  buffers that the o1 ECO stage inserted and 2 that the shift stage
+  added. The o1 stage split a clock net of the packet far group in the
+  same session before its hold repair, and the new clock nets had no
+  parasitics there (and 0.00 fF in the extraction that the shift stage
+  read, since they had no wires), so the far group looked early. With the 13 buffers removed in a scratch session the path
+  passes by 76.4 ps, and no hold check in shift or o1 needs them (worst
+  +52.4 ps at FF in shift).
+* The far group is late because its first delay buffer, a BUFx2 placed at
+  the far root's location, drives 231 um (46.9 fF, mostly M7) to the
+  second root that the tree builder made for 39 registers at the north
+  end. Its loads see up to 491 ps of slew, which is also the worst slew
+  miss.
+* The 37 core endpoints in o1 (worst -47.4 ps) run between the quarters
+  at 3/8 and 5/8. The routed net from the quarter buffer at 3/8 to its
+  eight taps has 93 ps of wire delay and 270 to 279 ps of slew at the
+  taps, against 20 ps on estimated wires, so that quarter's sinks arrive
+  at up to 502.7 ps against 423.1 ps estimated.
+* The other 41 slew misses are signal nets with single-strength drivers
+  (15 scan flops' QN with their SI loads, 11 BUFx2 at a fanout of 10,
+  8 INVx1 driving about 100 um), which the ECO stages sized on the first
+  routing's parasitics.
+
+11 ECO on the final routes (trial)
+==================================
+
+The ECO stage's script was run outside the flow on ``5_6_eco_routed``,
+with the final SPEF, one mode a session. In o1 it sized the far group's
+delay buffer to BUFx12f (slew 491 to 309 ps), split one packet leaf net,
+repaired 41 slew violations (39 buffers, 2 sized), took setup from
+-43.9 ps to +0.09 ps (25 sized, 1 cloned) and inserted 43 hold buffers,
+all on its own estimates. The nets that it changed lost their wires (213
+nets). The shift and o0 sessions that followed read those nets without
+wires, so their figures (471 hold buffers in shift, -110.8 ps of setup in
+o0) describe parasitics that were missing, and they are not used. The
+trial was not routed.
+
+Two faults of the ECO stages follow. A clock edit and hold repair in one
+session leave the edited clock nets without parasitics, and each mode's
+stage must see the previous mode's changes routed and extracted. The
+next run's ECO therefore needs the clock edits in a session of their
+own, and the changed nets routed and extracted between modes.
+
+12 Simulations of this commit
 =============================
 
 The RTL is unchanged, so the simulations below ran on the RTL at commit
