@@ -320,7 +320,50 @@ stage must see the previous mode's changes routed and extracted. The
 next run's ECO therefore needs the clock edits in a session of their
 own, and the changed nets routed and extracted between modes.
 
-12 Simulations of this commit
+12 Own checks and the second sign-off run
+=========================================
+
+``make signoff`` ran every own check and simulation after the command, on
+the final database. All passed except the core tree's measurement.
+
+============================== =================================================
+Target                         Run r16
+============================== =================================================
+check-clock-tree, O1           insertion 502.7 ps (SS), 386.3 ps (FF); skew
+                               143.8 ps (SS), 130.7 ps (FF): miss
+check-clock-tree, O0           insertion 503.5 ps (SS), 386.9 ps (FF); skew
+                               143.8 ps (SS), 130.7 ps (FF): miss
+check-vt-share                 18.35% of 83,412 cells: pass
+check-utilization              0.5202 at the start, 0.5631 final: pass
+sim-scan-shift                 8 chains, 12,602 flops, 0 mismatches: pass
+sim-mux-switch, seeds 1 to 8   shortest high and low phase 471 ps in both
+                               directions, bench passes: pass
+sim-mux-select, seeds 1 to 8   pass
+sim-four-state                 pass
+checks-negative, sim-negative  every check failed on its bad input
+check-floorplan and negative   pass, and the bad settings fail
+reports                        every section of the 9 sessions
+============================== =================================================
+
+The pending list was then brought to run r16 (setup, electrical, the
+core tree's insertion and skew) and ``signoff run`` was run again on the
+same database, with its own output folder and without ``--record``.
+It ended SIGNOFF OPEN in 73 minutes: 28 checks passed, slack and
+electrical stayed open under their rows, and the record check found the
+16 figures of ``signoff.csv`` equal to this run's. The following lines are
+its verdict and the figures that it recorded.
+
+::
+
+    SIGNOFF OPEN prudhoe_map (not signed off): 28 passed; open: slack,
+    electrical; not applicable: frozen, antenna, levels, faults
+    setup_slack_ns=-0.13683 hold_slack_ns=8.8e-05 power_mw=83.497
+    wire_length_um=1.1443e+06 cell_area_um2=11787 die_area_um2=50939
+
+The core tree's insertion and skew are the project's own figures, which
+the command does not judge. They stay in the pending list as misses.
+
+13 Simulations of this commit
 =============================
 
 The RTL is unchanged, so the simulations below ran on the RTL at commit

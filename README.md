@@ -14,7 +14,7 @@ The RTL is frozen (see below). Run r16 is the layout of record. It was taken to 
 - 123 pins are over the slew limit at SS, and the three core clock ports reach the clock mux with no buffer;
 - the core clock's insertion is 502.7 ps (O1) and 503.5 ps (O0) against 350 ps, and its skew 143.8 ps against 80 ps, at SS.
 
-Each stands in [signoff/pending](signoff/pending) with its figure and cause. The setup and slew misses come from the ECO stages, which repaired hold after editing clock nets that had no parasitics in the same session, and sized drivers on the first routing's parasitics (run r16's record). They are not yet repaired. The insertion target has been missed by nine tree designs on record, none below 426 ps at the tree stage (runs r16 and r17). With the pending list brought to run r16, the `signoff run` ends as given in the run's record, section 12.
+Each stands in [signoff/pending](signoff/pending) with its figure and cause. The setup and slew misses come from the ECO stages, which repaired hold after editing clock nets that had no parasitics in the same session, and sized drivers on the first routing's parasitics (run r16's record). They are not yet repaired. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17), none below 426 ps at the tree stage. With the pending list brought to run r16, the `signoff run` on the same layout ends SIGNOFF OPEN (28 checks pass; slack and electrical open).
 
 The following table gives the targets against the measured results. Runs r10 to r17 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, and run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it.
 
@@ -40,11 +40,11 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.5 mW on the O1 workload at TT, estimate | `make signoff`, r16, d0e146a |
 | Detailed routing | no violation | none after nine passes; no short, no open | `make signoff`, r16, d0e146a |
 | DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; antennas pass | `make signoff`, r16, d0e146a |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | see the run's record, section 12 | `make sim-mux-switch`, d0e146a |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make signoff`, d0e146a |
 | Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make sim-mux-select`, 6824dae |
 | Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r16; the committed LEF and six models equal the rebuilt ones (`rebuilt`, 7 of 7) | `make signoff`, r16, d0e146a |
-| Scan shift simulation | every chain | see the run's record, section 12 | `make sim-scan-shift`, r16, d0e146a |
-| Four-state reset simulation | no control output unknown | see the run's record, section 12 | `make sim-four-state`, d0e146a |
+| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r16, d0e146a |
+| Four-state reset simulation | no control output unknown | pass | `make signoff`, d0e146a |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 5dec719 |
 
 In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps.
