@@ -293,7 +293,8 @@ run.
        delayed bands, smaller leaf clusters, smaller taps) gained at most
        4 ps on the last sink. The tree stays a miss in the pending list.
      - own clock skew and insertion script, which now reports each trunk
-       buffer and each tap with its sinks, on run r16. Not yet run.
+       buffer and each tap with its sinks, on run r16: miss (insertion
+       502.7 ps, skew 143.8 ps at SS in O1)
    * - 20
      - 69 of the last 77 router violations of run r15 were Rect Only on M4
        and M5, every one on a net of the double-width clock trunk rule.

@@ -112,8 +112,8 @@ port registers, not from the clock pin. In run r16 at SS that arrival is
 354.6 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.0 ps for
 ``hclk``, since each domain's tree is delayed to the core tree's mean
 arrival, and the core clock reaches its registers 358.9 to 502.7 ps after
-the pin at SS and at most 386.3 ps after it at FF. The three asynchronous resets
-have no budget and are bounded inside the block (Prudhoe-MAP
+the pin at SS and at most 386.3 ps after it at FF. The three asynchronous
+resets have no budget and are bounded inside the block (Prudhoe-MAP
 specification, section 2.1).
 
 4 Resets and mode changes
@@ -144,8 +144,7 @@ chain inputs and outputs. For shift ``test_mode`` and ``test_se`` are 1,
 the functional clocks are held low, and ``scan_clk`` reaches every scan
 flop. Each chain stays inside one clock domain, so no chain needs a lockup
 latch. The chains of run r16's final database, stitched as in run r14,
-are listed below. The
-longest takes 21.3 us to load at 100 MHz.
+are listed below. The longest takes 21.3 us to load at 100 MHz.
 
 ===== =========== ======
 Chain Domain      Flops

@@ -282,9 +282,10 @@ The misses were traced on the final database in sessions of their own.
   added. The o1 stage split a clock net of the packet far group in the
   same session before its hold repair, and the new clock nets had no
   parasitics there (and 0.00 fF in the extraction that the shift stage
-  read, since they had no wires), so the far group looked early. With the 13 buffers removed in a scratch session the path
-  passes by 76.4 ps, and no hold check in shift or o1 needs them (worst
-  +52.4 ps at FF in shift).
+  read, since they had no wires), so the far group looked early. With
+  the 13 buffers removed in a scratch session the path passes by
+  76.4 ps, and no hold check in shift or o1 needs them (worst +52.4 ps
+  at FF in shift).
 * The far group is late because its first delay buffer, a BUFx2 placed at
   the far root's location, drives 231 um (46.9 fF, mostly M7) to the
   second root that the tree builder made for 39 registers at the north
@@ -348,10 +349,11 @@ reports                        every section of the 9 sessions
 The pending list was then brought to run r16 (setup, electrical, the
 core tree's insertion and skew) and ``signoff run`` was run again on the
 same database, with its own output folder and without ``--record``.
-It ended SIGNOFF OPEN in 73 minutes: 28 checks passed, slack and
+It ended SIGNOFF OPEN in 81 minutes, sharing the machine with the own
+checks and a CI run: 28 checks passed, slack and
 electrical stayed open under their rows, and the record check found the
 16 figures of ``signoff.csv`` equal to this run's. The following lines are
-its verdict and the figures that it recorded.
+its verdict and some of the figures that it printed.
 
 ::
 

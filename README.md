@@ -27,7 +27,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r16, d0e146a |
 | Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r16, d0e146a |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
-| Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16 |
+| Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
 | Setup, routed, O1 and O0 at SS | met | -136.8 ps (66 endpoints in O1, 29 in O0, TNS -1.43 ns in O1), estimate; 29 on the packet reset release behind 13 hold buffers of the ECO stages, 37 below the core tree's quarter at 3/8 | `make signoff`, r16, d0e146a |
 | Hold, routed, every mode at SS, TT and FF | met | +0.09 ps, estimate | `make signoff`, r16, d0e146a |
 | Hold, routed, shift | met | passes at SS, TT and FF (r14: -140.5 ps) | `make signoff`, r16, d0e146a |
@@ -41,11 +41,11 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Detailed routing | no violation | none after nine passes; no short, no open | `make signoff`, r16, d0e146a |
 | DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; antennas pass | `make signoff`, r16, d0e146a |
 | Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make signoff`, d0e146a |
-| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make sim-mux-select`, 6824dae |
+| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, d0e146a (counts from `make sim-mux-select`, 6824dae) |
 | Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r16; the committed LEF and six models equal the rebuilt ones (`rebuilt`, 7 of 7) | `make signoff`, r16, d0e146a |
 | Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r16, d0e146a |
 | Four-state reset simulation | no control output unknown | pass | `make signoff`, d0e146a |
-| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 5dec719 |
+| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 3fe037d |
 
 In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps.
 
