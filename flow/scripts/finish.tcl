@@ -5,7 +5,7 @@
 set flow_corners {ss ff}
 set ::clock_tree_built 1
 source flow/scripts/setup.tcl
-load_design 5_6_eco_routed
+load_design 5_12_fix_routed
 
 # Filler in every row gap, then supplies. Each gap takes the filler of its
 # neighbours' threshold voltage, so all three flavours are offered. Decap

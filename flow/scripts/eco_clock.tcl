@@ -1,0 +1,138 @@
+# =============================================================================
+# eco_clock.tcl : clock net edits on the routed database
+# =============================================================================
+
+# Clock edits get a session and a routing of their own, ahead of the timing
+# repairs, because new clock nets have no parasitics until they are routed
+# and extracted, and hold repair on them would see their clocks early.
+set flow_corners {ss ff}
+source flow/scripts/setup.tcl
+source flow/scripts/modes.tcl
+source flow/scripts/clock_procs.tcl
+source flow/scripts/eco_procs.tcl
+
+lassign $::env(REPAIR_STAGES) mode stage_input stage_output
+load_mode $stage_input $mode
+read_stage_spef $stage_input
+set block [ord::get_db_block]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+set placed [placed_masters]
+set before [net_signatures]
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# A clock port that meets several cells gets one buffer between them, so
+# that the port sees a single known load
+set port_buffer BUFx8_ASAP7_75t_SL
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+    set sinks [$net getITerms]
+    if {[llength $sinks] < 2} continue
+    set output [add_buffer [$bterm getName]_port $port_buffer {*}[centroid $sinks] $net]
+    # The clock muxes are kept whole against repair, so their cells are
+    # released for the reconnection alone
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $inst setDoNotTouch $kept
+    }
+    puts "eco clock: [$bterm getName] buffered, [llength $sinks] loads"
+}
+
+# -----------------------------------------------------------------------------
+# Long clock nets
+# -----------------------------------------------------------------------------
+
+# Latest arrival at a net's loads after its driver's output, in ps, or 0
+# where the net carries no clock in this mode
+proc wire_delay {net} {
+    set start [get_property [iterm_pin [$net getFirstOutput]] arrival_max_rise]
+    if {![string is double -strict $start] || abs($start) > 1e6} {
+        return 0.0
+    }
+    set latest $start
+    foreach iterm [loads $net] {
+        set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return [expr {$latest - $start}]
+}
+
+proc worst_pin_slew {net} {
+    set worst 0.0
+    foreach iterm [loads $net] {
+        set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+# The half of a net's loads farther from its driver, cut across the longer
+# side of their box at the median
+proc far_half {net} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set halves [split_sinks [loads $net] 2]
+    set distances [lmap half $halves {
+        lassign [centroid $half] x y
+        expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]
+    return [lindex $halves [expr {[lindex $distances 1] > [lindex $distances 0]}]]
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# A net over the pin slew limit keeps its delay: its far half moves behind a
+# repeater of the driver's size, halfway between the driver and that half.
+# A tree net whose wire adds more than the budget of one tree level gets a
+# second driver of the same size for its far half, at that half's centre
+# and fed from the driver's input, which takes the wire's delay off the
+# insertion. Each net is judged once, on the routes of the input.
+set pin_slew_limit [sta::max_slew_check_limit]
+set wire_budget    40.0
+set repeats        0
+set splits         0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] || [llength [loads $net]] < 2} continue
+    set slew  [worst_pin_slew $net]
+    set delay [wire_delay $net]
+    if {$slew <= $pin_slew_limit && $delay <= $wire_budget} continue
+
+    set moved [far_half $net]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centroid $moved] far_x far_y
+    if {$slew > $pin_slew_limit} {
+        set name clk_eco_repeat_[incr repeats]
+        set output [add_buffer $name $master [expr {($driver_x + $far_x) / 2}] \
+            [expr {($driver_y + $far_y) / 2}] $net]
+    } else {
+        set name clk_eco_split_[incr splits]
+        set output [add_buffer $name $master $far_x $far_y [[$driver findITerm A] getNet]]
+    }
+    move_loads $moved $output
+    puts [format "eco clock: %s on %s (%s), %d loads moved, slew %.1f ps, wire %.1f ps" \
+        $name [$net getName] $master [llength $moved] $slew $delay]
+}
+
+legalize_changed $placed
+global_route -end_incremental
+puts "eco clock: wires of [clear_changed_wires $before] changed nets removed"
+write_db $build/$stage_output.odb
