@@ -411,20 +411,25 @@ run.
        491 ps of slew. 41 signal nets were over the slew limit, sized on
        the first routing's parasitics.
      - serious
-     - None yet. The next run makes the clock edits in a session of their
-       own, routes and extracts each mode's changes before the next mode's
-       repair, places the delay buffer beside its loads, and ends with an
-       ECO on the final routes. A trial of that ECO in o1 read +0.09 ps.
-     - ``signoff`` slack and electrical checks on the next run. Not yet
-       run.
+     - The flow ends with an ECO on the final routes. The clock edits
+       (clock port buffers, a repeater on a clock net over the slew limit, a
+       second driver for a tree net whose wire adds more than 40 ps) run in
+       a session of their own and are routed and extracted before any
+       timing repair. The o1, o0 and shift repairs follow, each on the
+       extraction of the previous one's database, and one routing draws
+       their changes. The router keeps the wires in place.
+     - ``signoff`` slack and electrical checks on run r18. Not yet run:
+       the flow reads setup at +0.09 ps and hold at +5.03 ps in o1 after
+       the repairs, with the new nets unrouted (estimates)
    * - 30
      - The clock ports ``clk_a``, ``clk_b`` and ``scan_clk`` meet the core
        mux's clock gates with no buffer between, which sign-off's
        electrical check fails (every port that switches needs a buffer).
      - moderate
-     - None yet. A buffer at each of the three ports, inserted by the
-       flow, costs about 20 ps of the core clock's insertion.
-     - ``signoff`` electrical check on the next run. Not yet run.
+     - The ECO's clock session puts a ``BUFx8_ASAP7_75t_SL`` behind every
+       clock port that meets more than one cell (``clk_a``, ``clk_b``,
+       ``scan_clk``).
+     - ``signoff`` electrical check on run r18. Not yet run
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

@@ -34,6 +34,7 @@ r14  `r14_spread_placement.rst`_    e7aef33      GDS, sign-off    -9.62       -9
 r15  `r15_eco_stages.rst`_          d436644      ECO route, 8 p.  -3.65 est.  not read    +8.08 est. not run    77      27,126 with macros (56% util.)
 r16  `r16_tree_by_count.rst`_       eb1c880      GDS, sign-off    -136.82     -1,433.19   +0.09      0 edges    0       27,332 with macros (56% util.)
 r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  see record  see record none       none    r16 placement
+r18  `r18_final_eco.rst`_           157c3be      ECO repairs      +0.09 est.  0.0 est.    +5.01 est. not run    605     27,428 with macros (57% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
@@ -41,7 +42,9 @@ The hand-off views of run r14 and their comparison with flat timing are in
 extracted final routes, and DRC counts the router's violations as well as
 the deck's. The file ``signoff.csv`` holds the main figures of run r16's
 sign-off. It is written by ``signoff run --record``, which ``make signoff``
-passes.
+passes. Run r18's figures are the flow's own readings after its last repair,
+with the new nets not yet routed, and its DRC count is the router's after
+the one pass of the clock routing.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -60,4 +63,5 @@ passes.
 .. _r15_eco_stages.rst: r15_eco_stages.rst
 .. _r16_tree_by_count.rst: r16_tree_by_count.rst
 .. _r17_tree_trials.rst: r17_tree_trials.rst
+.. _r18_final_eco.rst: r18_final_eco.rst
 .. _r14_views.rst: r14_views.rst
