@@ -159,9 +159,24 @@ extraction. This is a weakness of the stage, not yet traced.
 ===============
 
 The last routing (``5_12_fix_routed``) draws the 1,259 hold buffers,
-the slew buffers and the sized cells' nets. It had started its first pass
-when this record was written. Its result, the final database and the
-sign-off of run r18 belong to the next working window.
+the slew buffers and the sized cells' nets, 2,121 nets in all, with the
+clock routing's 605 violations still in place. Its first pass took 30.6
+minutes and left 6,682 violations, mostly shorts and end-of-line keep-out
+on M2 and M3 around the new hold buffers. Near the end of its second pass
+(2,840 violations at 90%) it stopped with::
+
+    [ERROR DRT-1231] Pin u_ing_link/g_client\[37\].count\[1\]$_SDFFE_PP0P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_egr_asm/wr_data\[118\]$_DFF_P_/D does not have access point
+
+Neither pin's net had been changed. The stage's second attempt, with both
+nets unwired, started at once and was stopped at its first pass, because
+it could not end within the working window. So each retry costs a whole
+attempt, and such a pin can turn up in a later pass as well as the first. A routing of every net from its
+guide, as the second routing does, has not stopped on DRT-1231 in any run
+so far, and takes about 2.5 hours.
+
+Run r18 therefore has no final database, and its sign-off belongs to the
+next working window.
 
 7 Not run
 =========

@@ -14,7 +14,7 @@ The RTL is frozen (see below). Run r16 is the layout of record. It was taken to 
 - 123 pins are over the slew limit at SS, and the three core clock ports reach the clock mux with no buffer;
 - the core clock's insertion is 502.7 ps (O1) and 503.5 ps (O0) against 350 ps, and its skew 143.8 ps against 80 ps, at SS.
 
-Each stands in [signoff/pending](signoff/pending) with its figure and cause. The setup and slew misses come from the ECO stages, which repaired hold after editing clock nets that had no parasitics in the same session, and sized drivers on the first routing's parasitics (run r16's record). The flow now ends with an ECO on the final routes, in which the clock edits (including a buffer at each of the three clock ports) are routed and extracted before any timing repair. Run r18 applies it to run r16's routes: after its timing repairs the flow reads setup at +0.09 ps and hold at +5.03 ps in O1 (estimates, with the new nets unrouted), and its last routing had not finished at this commit, so run r18 has no sign-off yet ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17), none below 426 ps at the tree stage. With the pending list brought to run r16, the `signoff run` on the same layout ends SIGNOFF OPEN (28 checks pass; slack and electrical open).
+Each stands in [signoff/pending](signoff/pending) with its figure and cause. The setup and slew misses come from the ECO stages, which repaired hold after editing clock nets that had no parasitics in the same session, and sized drivers on the first routing's parasitics (run r16's record). The flow now ends with an ECO on the final routes, in which the clock edits (including a buffer at each of the three clock ports) are routed and extracted before any timing repair. Run r18 applies it to run r16's routes: after its timing repairs the flow reads setup at +0.09 ps and hold at +5.03 ps in O1 (estimates, with the new nets unrouted), but its last routing stopped in its second pass on a router error (DRT-1231, a pin of an unchanged net without an access point) and its retry could not end in the time left, so run r18 has no final database and no sign-off yet ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17), none below 426 ps at the tree stage. With the pending list brought to run r16, the `signoff run` on the same layout ends SIGNOFF OPEN (28 checks pass; slack and electrical open).
 
 The following table gives the targets against the measured results. Runs r10 to r17 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, and run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it.
 
