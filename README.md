@@ -92,7 +92,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run`, every own check and simulation, and the timing reports |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. The committed files in `views/` are those of run r16. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. The committed files in `views/` are those of run r16, whose layout the flow of commit d0e146a builds. From commit 157c3be the flow goes on past that layout with the ECO on the final routes (run r18), so `make signoff` at a later commit builds run r18's layout, which has not yet been finished. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
