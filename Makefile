@@ -142,14 +142,14 @@ $(eval $(call route,$(BUILD_DIR)/5_5_eco_o0.odb,5_6_eco_routed,$(ECO_ROUTE_ITERA
 # own, routed and extracted, since repair on clock nets without parasitics
 # sees their clocks early. That routing is one pass (a pass covers the whole
 # block, about 35 minutes), because its wires serve the extraction alone and
-# the last routing clears what it leaves. The o1, o0 and shift runs follow, each on the
-# extraction of the last one's database, where the nets that it changed have
-# no wires yet and count as pin loads alone, and one routing then draws all
-# three runs' changes. The router keeps the wires in place and draws the
-# changed nets alone.
+# the last routing clears what it leaves. The o1, o0 and shift runs follow,
+# each on the extraction of the last one's database, where the nets that it
+# changed have no wires yet and count as pin loads alone, and one routing
+# then draws all three runs' changes. The router keeps the wires in place
+# and draws the changed nets alone.
 CLOCK_ROUTE_ITERATIONS ?= 0
 FIX_ROUTE_ITERATIONS   ?= 20
-#
+
 # The router can stop on a pin of an untouched net that it finds without an
 # access point among the wires in place (DRT-1231). Such pins are collected
 # in a list beside the log, their nets lose their wires in the next attempt,
