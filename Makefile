@@ -144,39 +144,24 @@ $(eval $(call route,$(BUILD_DIR)/5_5_eco_o0.odb,5_6_eco_routed,$(ECO_ROUTE_ITERA
 # block, about 35 minutes), because its wires serve the extraction alone and
 # the last routing clears what it leaves. The o1, o0 and shift runs follow,
 # each on the extraction of the last one's database, where the nets that it
-# changed have no wires yet and count as pin loads alone, and one routing
-# then draws all three runs' changes. The router keeps the wires in place
-# and draws the changed nets alone.
+# changed have no wires yet and count as pin loads alone. The last routing
+# then draws every net again from its guide, as the second routing does:
+# drawing only the changed nets among the wires in place took a whole-block
+# pass of about 30 minutes each, and twice stopped on a pin of an untouched
+# net that the router found without an access point (DRT-1231).
 CLOCK_ROUTE_ITERATIONS ?= 0
-FIX_ROUTE_ITERATIONS   ?= 20
 
-# The router can stop on a pin of an untouched net that it finds without an
-# access point among the wires in place (DRT-1231). Such pins are collected
-# in a list beside the log, their nets lose their wires in the next attempt,
-# and the stage is tried up to four times.
-define eco_route
-$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl,$(3) $(ROUTE_THREADS)))
-$(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
-	mkdir -p $(LOGS)
-	touch $(LOGS)/$(2).blocked
-	for attempt in 1 2 3 4; do \
-	    ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" BLOCKED_PINS=$(LOGS)/$(2).blocked \
-	        $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/$(2).log && break; \
-	    known=$$$$(sort -u $(LOGS)/$(2).blocked | wc -l); \
-	    grep -oE 'DRT-1231\] Pin [^ ]+' $(LOGS)/$(2).log | cut -d' ' -f3 >> $(LOGS)/$(2).blocked; \
-	    test $$$$(sort -u $(LOGS)/$(2).blocked | wc -l) -gt $$$$known; \
-	done
-	test -s $$@
-	! $(call unmatched,$(LOGS)/$(2).log)
-endef
-
+# The one-pass clock routing keeps the wires in place. Where the router
+# stops on DRT-1231 there, the pins are collected in a list beside the log,
+# their nets lose their wires in the next attempt, and the stage is tried
+# up to four times.
 FIX_SCRIPTS := flow/scripts/eco_procs.tcl
 $(eval $(call repair,eco_clock,o1,5_7_eco_clock,$(BUILD_DIR)/5_6_eco_routed.odb,$(FIX_SCRIPTS) flow/scripts/clock_procs.tcl,,$(BUILD_DIR)/5_6_eco_routed.spef))
 $(eval $(call eco_route,$(BUILD_DIR)/5_7_eco_clock.odb,5_8_clock_routed,$(CLOCK_ROUTE_ITERATIONS)))
 $(eval $(call repair,eco_final,o1,5_9_fix_o1,$(BUILD_DIR)/5_8_clock_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_8_clock_routed.spef))
 $(eval $(call repair,eco_final,o0,5_10_fix_o0,$(BUILD_DIR)/5_9_fix_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_9_fix_o1.spef))
 $(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_10_fix_o0.spef))
-$(eval $(call eco_route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(FIX_ROUTE_ITERATIONS)))
+$(eval $(call route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(ECO_ROUTE_ITERATIONS)))
 $(eval $(call stage,6_final,$(BUILD_DIR)/5_12_fix_routed.odb,finish))
 
 # Parasitics of the routed stages that the ECO runs read

@@ -77,7 +77,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, quarters and taps, the domain, port and far group trees, then repair at SS and FF in O1 and O0 |
 | `make route` | global routing with repair and antennas, then a first detailed routing of one pass (`ROUTE_ITERATIONS`, the last pass, 0 by default), whose wires serve the ECO's extraction |
-| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and one routing of every changed net (`FIX_ROUTE_ITERATIONS`, 20). Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
+| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12). Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
 | `make sim-four-state sim-scan-shift sim-mux-switch sim-mux-select` | own simulations |
