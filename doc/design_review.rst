@@ -416,11 +416,13 @@ run.
        second driver for a tree net whose wire adds more than 40 ps) run in
        a session of their own and are routed and extracted before any
        timing repair. The o1, o0 and shift repairs follow, each on the
-       extraction of the previous one's database, and one routing draws
-       their changes. The router keeps the wires in place.
-     - ``signoff`` slack and electrical checks on run r18. Not yet run:
-       the flow reads setup at +0.09 ps and hold at +5.03 ps in o1 after
-       the repairs, with the new nets unrouted (estimates)
+       extraction of the previous one's database, and a last routing
+       draws every net again from its guide.
+     - ``signoff`` slack and electrical checks on run r18: setup at SS
+       from -136.8 ps (run r16) to -19.0 ps in o1 (25 endpoints), met in
+       o0; slew from 123 pins (worst 491 ps) to 49 (worst 362.6 ps); a
+       hold miss of 7.2 ps in shift at FF is new. Both checks stay open
+       in the pending list
    * - 30
      - The clock ports ``clk_a``, ``clk_b`` and ``scan_clk`` meet the core
        mux's clock gates with no buffer between, which sign-off's
@@ -429,7 +431,7 @@ run.
      - The ECO's clock session puts a ``BUFx8_ASAP7_75t_SL`` behind every
        clock port that meets more than one cell (``clk_a``, ``clk_b``,
        ``scan_clk``).
-     - ``signoff`` electrical check on run r18. Not yet run
+     - ``signoff`` electrical check on run r18: ``port_buffers`` passes
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

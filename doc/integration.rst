@@ -8,7 +8,7 @@ Prudhoe-MAP integration
 Prudhoe-MAP is delivered as the flat hard block ``prudhoe_map`` on ASAP7,
 with 13 fakeram macros inside. Coordinates below are in the block's own
 frame, with the origin at the lower-left corner of the die and north up
-(R0). The figures come from the routed layout of record, run r16, which is
+(R0). The figures come from the routed layout of record, run r18, which is
 not yet signed off (section 8).
 
 ======================== ===========================================
@@ -34,7 +34,7 @@ specification, section 11.
 ======
 
 The signal pins are placed by interface as the following table gives, read
-from run r16's final database (the same as run r14's). Each pin is 0.084 x
+from run r18's final database (the same as run r14's). Each pin is 0.084 x
 0.024 um on M4 and 0.024 x 0.084 um on M5, and pins stand at least 0.192 um
 apart. The ports and their functions are listed in the Prudhoe-MAP
 interface, section 2.
@@ -90,7 +90,9 @@ change and after a core reset in O0, because the mux switches only while
 both functional clocks run. Every port is timed with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load, so the chip drives each
 clock port at least that strongly. ``clk_a``, ``clk_b`` and ``scan_clk``
-reach the mux's gates with no buffer behind the pin.
+each meet one ``BUFx8_ASAP7_75t_SL`` behind the pin, which drives the
+port's loads in the clock muxes; the other clock ports meet one cell
+each.
 
 The port budgets are external delays in ns, maximum and minimum, against the
 clock given in the following table. The time left inside the block is
@@ -108,11 +110,11 @@ Ports           Clock      O1 in / out     O0 in / out     Shift in / out
 The minimum input delay is 0.06 ns on ``ing_*`` and 0 elsewhere, and the
 minimum output delay is 0. In shift every budget is taken on ``scan_clk``.
 Note that the delays count from the clock's mean arrival at the block's
-port registers, not from the clock pin. In run r16 at SS that arrival is
-354.6 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.0 ps for
+port registers, not from the clock pin. In run r18 at SS that arrival is
+351.5 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.1 ps for
 ``hclk``, since each domain's tree is delayed to the core tree's mean
-arrival, and the core clock reaches its registers 358.9 to 502.7 ps after
-the pin at SS and at most 386.3 ps after it at FF. The three asynchronous
+arrival, and the core clock reaches its registers 385.1 to 458.9 ps after
+the pin at SS and at most 334.4 ps after it at FF. The three asynchronous
 resets have no budget and are bounded inside the block (Prudhoe-MAP
 specification, section 2.1).
 
@@ -143,7 +145,7 @@ Scan uses ``test_mode``, ``test_se``, ``scan_clk``, ``test_si[7:0]`` and
 chain inputs and outputs. For shift ``test_mode`` and ``test_se`` are 1,
 the functional clocks are held low, and ``scan_clk`` reaches every scan
 flop. Each chain stays inside one clock domain, so no chain needs a lockup
-latch. The chains of run r16's final database, stitched as in run r14,
+latch. The chains of run r18's final database, stitched as in run r14,
 are listed below. The longest takes 21.3 us to load at 100 MHz.
 
 ===== =========== ======
@@ -180,18 +182,18 @@ VDD  29.16, 79.16          25 to 425, every 50        18
 VSS  4.16, 54.16, 104.16   50 to 400, every 50        24
 ==== ===================== ========================== =====
 
-The power and IR figures below come from the sign-off of run r16 in O1 at
+The power and IR figures below come from the sign-off of run r18 in O1 at
 TT, with the activity of the O1 workload. O0 and shift were not run for
 power. The SRAM power is only what the typical-only fakeram views state
 (the Prudhoe-MAP specification, section 11.4), so every figure here is an
 estimate.
 
 ============================================ =============
-Item, run r16, O1, TT                        Value
+Item, run r18, O1, TT                        Value
 ============================================ =============
-Total                                        83.5 mW
+Total                                        83.4 mW
 Macros                                       49.1 mW
-Clock network                                10.0 mW
+Clock network                                9.9 mW
 Leakage                                      2.0 mW
 Static IR drop, VDD (limit 3%)               2.94%, 20.6 mV
 Static IR drop, VSS (limit 3%)               1.78%, 12.5 mV
@@ -239,12 +241,11 @@ FF     0.77 V, 0 C
 8 Open items
 ============
 
-Run r16 is not signed off. Its routing, DRC, LVS, clock checks, power and
-IR drop pass. It misses setup at SS by 136.8 ps in O1 and O0, the slew
-limit at 123 pins at SS, a buffer at the three core clock ports, and the
-core clock's insertion (502.7 ps against 350 ps) and skew (143.8 ps
-against 80 ps). Each open item stands in the sign-off pending list
-(``signoff/pending``) with its figure and cause, and the views of a later
-run replace these figures once it is signed off. A later run that adds
-buffers at the clock ports will change the input capacitance of
-``clk_a``, ``clk_b`` and ``scan_clk`` in the views.
+Run r18 is not signed off. Its routing, DRC, LVS, clock checks, power,
+IR drop and the core clock's skew pass, and the three core clock ports are
+buffered. It misses setup at SS by 19.0 ps in O1 (25 endpoints), hold in
+shift at FF by 7.2 ps (6 endpoints), the slew limit at 49 pins at SS, the
+capacitance limit at one output by 0.08 fF at FF, and the core clock's
+insertion (458.9 ps against 350 ps at SS). Each open item stands in the
+sign-off pending list (``signoff/pending``) with its figure and cause, and
+the views of a later run replace these figures once it is signed off.

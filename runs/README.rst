@@ -34,17 +34,15 @@ r14  `r14_spread_placement.rst`_    e7aef33      GDS, sign-off    -9.62       -9
 r15  `r15_eco_stages.rst`_          d436644      ECO route, 8 p.  -3.65 est.  not read    +8.08 est. not run    77      27,126 with macros (56% util.)
 r16  `r16_tree_by_count.rst`_       eb1c880      GDS, sign-off    -136.82     -1,433.19   +0.09      0 edges    0       27,332 with macros (56% util.)
 r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  see record  see record none       none    r16 placement
-r18  `r18_final_eco.rst`_           157c3be      ECO repairs      +0.09 est.  0.0 est.    +5.01 est. not run    605     27,428 with macros (57% util.)
+r18  `r18_final_eco.rst`_           88d0d05      GDS, sign-off    -18.97      -181.00     -7.16      0 edges    0       27,428 with macros (57% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
 `r14_views.rst`_. From r16 on, WNS, TNS and hold are sign-off's on the
 extracted final routes, and DRC counts the router's violations as well as
-the deck's. The file ``signoff.csv`` holds the main figures of run r16's
+the deck's. The file ``signoff.csv`` holds the main figures of run r18's
 sign-off. It is written by ``signoff run --record``, which ``make signoff``
-passes. Run r18's figures are the flow's own readings after its last repair,
-with the new nets not yet routed, and its DRC count is the router's after
-the one pass of the clock routing.
+passes. Run r18's hold figure is shift's at FF; o1 and o0 meet hold.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

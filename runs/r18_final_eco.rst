@@ -24,14 +24,15 @@ Stage                   Script               Work
 ``5_9_fix_o1``          ``eco_final.tcl``    slew, setup and hold in o1
 ``5_10_fix_o0``         ``eco_final.tcl``    the same in o0
 ``5_11_fix_shift``      ``eco_final.tcl``    slew and hold in shift
-``5_12_fix_routed``     ``eco_route.tcl``    routing of every changed net, up to
-                                             20 passes
+``5_12_fix_routed``     ``detail_route.tcl`` routing of every net from its guide,
+                                             up to 12 passes (section 6)
 ``6_final``             ``finish.tcl``       filler, final database and views
 ======================= ==================== =====================================
 
 A run removes the wires of every net whose pins, masters or places it
-changed, and the next routing draws those nets while the router keeps the
-other wires in place. Cells that kept their master are locked while the
+changed. The clock routing draws those nets while the router keeps the
+other wires in place; the last routing draws every net again from its
+guide (section 6). Cells that kept their master are locked while the
 new ones are legalized. The repairs of o0 and shift read the nets that the
 run before them changed as pin loads without wires, since they are routed
 only at the end. That errs toward more hold repair and slightly optimistic
@@ -158,35 +159,135 @@ extraction. This is a weakness of the stage, not yet traced.
 6 Final routing
 ===============
 
-The last routing (``5_12_fix_routed``) draws the 1,259 hold buffers,
-the slew buffers and the sized cells' nets, 2,121 nets in all, with the
-clock routing's 605 violations still in place. Its first pass took 30.6
-minutes and left 6,682 violations, mostly shorts and end-of-line keep-out
-on M2 and M3 around the new hold buffers. Near the end of its second pass
-(2,840 violations at 90%) it stopped with::
+The first form of the last routing drew only the changed nets among the
+wires in place (``eco_route.tcl``): 1,259 hold buffers, the slew buffers
+and the sized cells' nets, 2,121 nets in all, with the clock routing's 605
+violations still in place. Its first pass took 30.6 minutes and left 6,682
+violations, mostly shorts and end-of-line keep-out on M2 and M3 around the
+new hold buffers. Near the end of its second pass (2,840 violations at
+90%) it stopped with::
 
     [ERROR DRT-1231] Pin u_ing_link/g_client\[37\].count\[1\]$_SDFFE_PP0P_/SI does not have access point
     [ERROR DRT-1231] Pin u_egr_asm/wr_data\[118\]$_DFF_P_/D does not have access point
 
 Neither pin's net had been changed. The stage's second attempt, with both
-nets unwired, started at once and was stopped at its first pass, because
-it could not end within the working window. So each retry costs a whole
-attempt, and such a pin can turn up in a later pass as well as the first. A routing of every net from its
-guide, as the second routing does, has not stopped on DRT-1231 in any run
-so far, and takes about 2.5 hours.
+nets unwired, was stopped in its first pass, because it could not end
+within that working window. Each retry costs a whole attempt, and such a
+pin can turn up in a later pass as well as the first.
 
-Run r18 therefore has no final database, and its sign-off belongs to the
-next working window.
+The last routing was therefore changed (commit 88d0d05) to draw every net
+again from its guide with ``detail_route.tcl``, as the second routing
+does, and run again on the same ``5_11_fix_shift`` (its stamp matched, so
+no repair ran again). It ended with no violation after 12 passes in
+2 h 34 min at 12 threads (37.9 GB at its peak), with 1,147,651 um of wire
+and 1,163,235 vias, and no antenna violation. The violations after each
+pass were 42,068, 12,237, 11,153, 618, 167, 67, 11, 5, 5, 1, 1 and 0;
+run r16's second routing went 41,651, 12,112, 11,711, 992, 248, 79, 21,
+21 and 0. No DRT-1231 was seen.
 
-7 Not run
+7 Sign-off of the final database
+================================
+
+The finish stage, GDS and ``make views`` followed, and then the whole
+``signoff run`` with ``--record`` on ``build/final`` at commit 88d0d05,
+beside the own checks, as ``make signoff`` runs them (the simulations
+that do not read the layout passed at commit 157c3be, with the same RTL
+and benches). The verdict was SIGNOFF OPEN: every check passed except
+``slack`` and ``electrical``.
+
+=============================== ================================ ================================
+Figure                          Run r16                          Run r18
+=============================== ================================ ================================
+Setup, worst, o1 at SS          -136.8 ps, 66 endpoints          -19.0 ps, 25 endpoints, TNS
+                                                                 -0.181 ns
+Setup, o0 at SS                 -136.8 ps, 29 endpoints          met
+Hold, every mode and corner     met                              met, except shift at FF:
+                                                                 -7.2 ps, 6 endpoints
+Slew at SS                      123 pins over 320 ps, worst      49 pins on 22 nets, worst
+                                491 ps                           362.6 ps; none at TT and FF
+Capacitance                     none over                        1 pin at FF, 23.12 fF against
+                                                                 23.04 fF
+Clock port buffers              none                             ``clk_a``, ``clk_b``,
+                                                                 ``scan_clk`` buffered
+Core insertion, o1 at SS / FF   502.7 / 386.3 ps                 458.9 / 334.4 ps
+Core skew, o1 at SS / FF        143.8 / 130.7 ps                 73.8 / 62.7 ps
+SLVT share                      18.35% of 83,412 cells           18.15% of 84,717 cells
+Final utilization               0.5631                           0.5651
+=============================== ================================ ================================
+
+The core tree figures come from ``make check-clock-tree`` on the final
+database; o0 reads the same to 0.2 ps. The skew now meets its limit of
+80 ps, and the insertion misses 350 ps at SS and meets it at FF. Its
+latest sinks are ``u_just_eng``'s per-client counters below the quarter
+at 3/8 (``u_just_eng/client[48].count[7]``). The quarter's output switches at
+295.8 ps (263.7 ps in run r16, before the port buffer), its four taps on
+the quarter buffer at 340.3 to 345.8 ps and the four on the second driver
+at 327.4 to 331.0 ps; in run r16 its eight taps switched at 330.3 to
+391.7 ps. The spread below that quarter fell from 61 ps to 18 ps, which is
+most of the gain in skew. How much of it comes from the split and how
+much from the last routing, which drew the tap nets again from their
+guides, was not separated.
+
+Setup in o1 misses at SS on 25 endpoints by at most 19.0 ps: the worst
+runs from ``u_gfp_encap`` through four buffers of a long wire into
+``u_client_buf`` and ``u_just_eng`` (``s4_bufread``, ``s4_count``,
+``id_select``), across the block, and the o1 repair had left it at
++0.09 ps on its estimates, before the routing drew every net again. Hold
+in shift misses at FF on six paths by at most 7.2 ps, from
+``u_ing_fifo``'s read-side Gray and state registers into their
+synchronizers' first stages: in shift both ends are on ``scan_clk``, and
+the synchronizers' packet-clock leaf now hangs below the clock session's
+split of a packet leaf net (``clk_eco_split_2``, 49 ps), so its capture
+edge comes 47 ps after the launch. The shift repair had read +5.01 ps,
+with that split's new nets at their one-pass clock routes.
+
+The 49 slew pins lie on 22 nets, each driven by a single-strength cell
+(scan flops' ``QN`` with 3 to 9 loads, ``BUFx2`` at a fanout of 10, one
+``AND4x1``, ``INVx1`` over 110 um) over 30 to 122 um, in ``u_just_eng``,
+``u_gfp_encap`` and ``u_client_buf``. Run r16's clock net over the limit
+(491 ps) is gone.
+
+8 Own checks
+============
+
+The own checks that ``make signoff`` runs on the layout ran on
+``build/final`` at commit 88d0d05, beside the ``signoff run``:
+``check-clock-tree`` fails on the insertion alone (section 7),
+``check-vt-share`` passes (18.15% SLVT), ``check-utilization`` passes
+(0.5202 at the start, 0.5651 final), ``checks-negative`` and
+``sim-negative`` see each check and simulation fail on its bad input,
+``sim-scan-shift`` passes (8 chains, 12,602 flops), ``check-floorplan``
+and its negative case pass, and ``make reports`` wrote every section of
+the nine sessions. Its summary, on the flow's own extraction::
+
+    mode   corner  WNS(ps)     TNS(ps)  failing  hold(ps)  failing   slew    cap   fanout
+    o1     SS        -18.97     -181.00       25     21.92        0     49      0  nolimit
+    o1     TT         78.38        0.00        0     10.71        0      0      0  nolimit
+    o1     FF        121.77        0.00        0      2.32        0      0      0  nolimit
+    o0     SS         72.30        0.00        0     21.92        0     49      0  nolimit
+    o0     TT        244.26        0.00        0     10.71        0      0      0  nolimit
+    o0     FF        335.40        0.00        0      2.32        0      0      0  nolimit
+    shift  SS       2852.59        0.00        0     13.37        0     49      0  nolimit
+    shift  TT       2850.53        0.00        0      0.50        0      0      0  nolimit
+    shift  FF       2850.24        0.00        0     -7.90        6      0      0  nolimit
+
+Setup agrees with sign-off to the ps; shift hold at FF reads 0.7 ps worse,
+and the capacitance miss at FF (0.08 fF) is not seen by the flow. The
+layout pictures are ``images/r18_units.png`` and ``images/r18_routed.png``
+(``flow/scripts/unit_image.py`` and ``routed_image.py`` on this run's DEF
+and GDS; the trunk picture now counts the clock session's second driver
+of a quarter as part of the trunk).
+
+9 Not run
 =========
 
-* The last routing, the finish stage and GDS, ``make views`` and the
-  ``signoff run`` on run r18's layout. Run r16 stays the layout of record,
-  and the pending list still describes it.
-* The own checks on run r18's final database. The simulations that do not
-  read the layout passed at commit 157c3be (four-state, mux switch with
-  8 seeds, shortest phase 471 ps in both directions, mux select and both of
-  its negative cases).
-* A second judgement of the clock nets on their new routes: the four taps
-  left on the quarter at 3/8 still take 89 to 97 ps after it.
+* The simulations that read only the RTL (four-state, mux switch, mux
+  select) were not run again on this layout; they passed at commit
+  157c3be with the same RTL and benches (mux switch with 8 seeds,
+  shortest phase 471 ps in both directions; mux select and both of its
+  negative cases).
+* A second judgement of the clock nets on their new routes, and a clock
+  rule that moves the latest-arriving half of a net rather than the far
+  one.
+* The comparison of the Liberty models with flat timing was not repeated
+  on run r18's views (run r14's is in ``r14_views.rst``).

@@ -45,7 +45,7 @@ clock_buffers  = ("clock", "clock buffers", 0x7f7f7f)
 other_cells    = ("other", "hold, scan, repair", 0xc7c7c7)
 clocking_unit  = re.compile(r"^u_\w*clk_mux$|^u_rst_sync\w*$")
 clock_buffer   = re.compile(r"^(clk|clkbuf|clknet|clkload)|^clone_\d+_clk")
-trunk_instance = re.compile(r"^(clk_trunk_\w+|clk_[a-z]+_branch|clk_tap_\d+|clk_quarter_\d+(_tap_\d+)?)$")
+trunk_instance = re.compile(r"^(clk_trunk_\w+|clk_[a-z]+_branch|clk_tap_\d+|clk_quarter_\d+(_tap_\d+)?|clk_eco_split_\d+)$")
 
 # -----------------------------------------------------------------------------
 # LEF sizes, classes and output pins
@@ -169,6 +169,12 @@ if not cells:
     sys.exit(f"unit_image: no placed standard cell in {definition}")
 if not trunk:
     sys.exit(f"unit_image: no clock trunk buffer in {definition}")
+# A second driver that the final ECO gave a net of the trunk belongs to it;
+# one that it gave a leaf net, fed from no trunk buffer, does not
+fed = {load for driver, load in edges}
+for name in [name for name in trunk if name.startswith("clk_eco_split_") and name not in fed]:
+    del trunk[name]
+    edges = {(driver, load) for driver, load in edges if driver != name}
 fed = {load for driver, load in edges}
 roots = [name for name in trunk if name not in fed]
 if len(roots) != 1:

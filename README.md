@@ -2,52 +2,53 @@
 
 Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices of the fine-grain OTN edge chip. It takes client packets from the packet switch over a 128-bit credit link, encapsulates them in GFP-F, buffers four 16-byte blocks per client, and sends them to the ODU framer in calendar sub-slot order with stuff and overhead blocks. It is built flat as the level `prudhoe_map` on ASAP7, with a core clock of 1.0625 GHz in O1 (`clk_a`) or 622.08 MHz in O0 (`clk_b`), scan shift on `scan_clk`, six asynchronous clocks, 13 SRAM macros and about 70,000 cells at `CLIENTS` = 192.
 
-<img src="runs/images/r16_units.png" alt="Units of run r16's layout, with the macros and the core clock trunk">
+<img src="runs/images/r18_units.png" alt="Units of run r18's layout, with the macros and the core clock trunk">
 
-The picture shows run r16's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. The routing layers are in `runs/images/r16_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows run r18's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. The routing layers are in `runs/images/r18_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below). Run r16 is the layout of record. It was taken to GDS with no router violation and through the whole `make signoff` at commit d0e146a: the `signoff run` in `o1`, `o0` and `shift` at SS, TT and FF, every own check and simulation, and the timing reports. The block is **not signed off**. Routing, DRC, LVS, clocks, power and IR drop pass, and the misses are these:
+The RTL is frozen (see below). Run r18 is the layout of record. It was taken to GDS with no router violation and through the whole `signoff run` with `--record` at commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout (the simulations that read only the RTL passed at commit 157c3be, with the same RTL and benches). The block is **not signed off**. Routing, DRC, LVS, clocks, power, IR drop and the core clock's skew pass, and the misses are these:
 
-- setup at SS misses by 136.8 ps in O1 and O0, on the packet side's reset release and between two quarters of the core tree;
-- 123 pins are over the slew limit at SS, and the three core clock ports reach the clock mux with no buffer;
-- the core clock's insertion is 502.7 ps (O1) and 503.5 ps (O0) against 350 ps, and its skew 143.8 ps against 80 ps, at SS.
+- setup at SS misses by 19.0 ps in O1 on 25 endpoints (TNS -0.181 ns), on paths from `u_gfp_encap` across the block into `u_client_buf` and `u_just_eng`; O0 meets setup;
+- hold in `shift` at FF misses by 7.2 ps on 6 paths into the first stages of `u_ing_fifo`'s synchronizers;
+- 49 pins on 22 nets are over the slew limit at SS (worst 362.6 ps), and one output is 0.08 fF over its capacitance limit at FF;
+- the core clock's insertion is 458.9 ps against 350 ps at SS (334.4 ps at FF).
 
-Each stands in [signoff/pending](signoff/pending) with its figure and cause. The setup and slew misses come from the ECO stages, which repaired hold after editing clock nets that had no parasitics in the same session, and sized drivers on the first routing's parasitics (run r16's record). The flow now ends with an ECO on the final routes, in which the clock edits (including a buffer at each of the three clock ports) are routed and extracted before any timing repair. Run r18 applies it to run r16's routes: after its timing repairs the flow reads setup at +0.09 ps and hold at +5.03 ps in O1 (estimates, with the new nets unrouted), but its last routing stopped in its second pass on a router error (DRT-1231, a pin of an unchanged net without an access point) and its retry could not end in the time left, so run r18 has no final database and no sign-off yet ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17), none below 426 ps at the tree stage. With the pending list brought to run r16, the `signoff run` on the same layout ends SIGNOFF OPEN (28 checks pass; slack and electrical open).
+Each stands in [signoff/pending](signoff/pending) with its figure and cause. Run r18 is run r16's layout with the ECO on the final routes: a buffer at each of the three core clock ports and the long clock nets in a session of their own, routed and extracted before any timing repair, then setup, slew and hold repairs in O1, O0 and `shift`, and a last routing of every net from its guide ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). Against run r16 it takes setup from -136.8 ps to -19.0 ps, the slew misses from 123 pins to 49, and the core skew from 143.8 ps to 73.8 ps. The remaining setup, hold and slew misses are what the repairs left within a few ps of their limits on their estimates, before the last routing drew every net again. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). The `signoff run` on run r18 ended SIGNOFF OPEN with the pending list of run r16, whose rows name the same two open checks (27 checks pass; slack and electrical open); the rows now give run r18's figures.
 
-The following table gives the targets against the measured results. Runs r10 to r17 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, and run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it.
+The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, and run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `make signoff`, r16, d0e146a |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `make signoff`, r16, d0e146a |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `make signoff`, r16, d0e146a |
-| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `make signoff`, r16, d0e146a |
-| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r16, d0e146a |
-| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r16, d0e146a |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff run`, r18, 88d0d05 |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff run`, r18, 88d0d05 |
+| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `signoff run`, r18, 88d0d05 |
+| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `signoff run`, r18, 88d0d05 |
+| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `signoff run`, r18, 88d0d05 |
+| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `signoff run`, r18, 88d0d05 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
-| Setup, routed, O1 and O0 at SS | met | -136.8 ps (66 endpoints in O1, 29 in O0, TNS -1.43 ns in O1), estimate; 29 on the packet reset release behind 13 hold buffers of the ECO stages, 37 below the core tree's quarter at 3/8 | `make signoff`, r16, d0e146a |
-| Hold, routed, every mode at SS, TT and FF | met | +0.09 ps, estimate | `make signoff`, r16, d0e146a |
-| Hold, routed, shift | met | passes at SS, TT and FF (r14: -140.5 ps) | `make signoff`, r16, d0e146a |
-| Slew and capacitance, routed | within Liberty's limits | 123 pins over 320 ps at SS (worst 491 ps, the packet far group's delay buffer), 2 at TT and FF; no capacitance miss; the clock ports `clk_a`, `clk_b` and `scan_clk` have no buffer | `make signoff`, r16, d0e146a |
-| Core clock skew, O1 and O0 | at most 80 ps | 143.8 ps at SS (registers 358.9 to 502.7 ps), 130.7 ps at FF | `make check-clock-tree`, r16, d0e146a |
-| Core clock insertion, O1 and O0 | at most 350 ps | 502.7 ps in O1 and 503.5 ps in O0 at SS, 386.3 and 386.9 ps at FF (r14: 440.4 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r16, d0e146a; r17 |
-| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 25.6 ps (`pkt_clk`, 64 ps allowed) and 15.9 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 56.5 ps against 60 ps | `make signoff`, r16, d0e146a |
-| SLVT share of cells | at most 28% | 18.35% of 83,412 cells | `make check-vt-share`, r16, d0e146a |
-| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5631 final | `make check-utilization`, r16, d0e146a |
-| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.5 mW on the O1 workload at TT, estimate | `make signoff`, r16, d0e146a |
-| Detailed routing | no violation | none after nine passes; no short, no open | `make signoff`, r16, d0e146a |
-| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; antennas pass | `make signoff`, r16, d0e146a |
+| Setup, routed, O1 and O0 at SS | met | O1 -19.0 ps (25 endpoints, TNS -0.181 ns), from `u_gfp_encap` across the block into `u_client_buf` and `u_just_eng`; O0 met; estimate (r16: -136.8 ps) | `signoff run`, r18, 88d0d05 |
+| Hold, routed, every mode at SS, TT and FF | met | met in O1 and O0; `shift` at FF -7.2 ps (6 endpoints, into `u_ing_fifo`'s synchronizers), estimate | `signoff run`, r18, 88d0d05 |
+| Hold, routed, shift | met | -7.2 ps at FF (above); passes at SS and TT (r14: -140.5 ps, r16: met) | `signoff run`, r18, 88d0d05 |
+| Slew and capacitance, routed | within Liberty's limits | 49 pins on 22 nets over 320 ps at SS (worst 362.6 ps), none at TT and FF; one output 0.08 fF over its limit at FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r16: 123 pins, worst 491 ps, ports unbuffered) | `signoff run`, r18, 88d0d05 |
+| Core clock skew, O1 and O0 | at most 80 ps | 73.8 ps at SS (registers 385.1 to 458.9 ps), 62.7 ps at FF, in O1 and O0 (r16: 143.8 ps at SS) | `make check-clock-tree`, r18, 88d0d05 |
+| Core clock insertion, O1 and O0 | at most 350 ps | 458.9 ps in O1 and O0 at SS, 334.4 and 334.2 ps at FF (r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r18, 88d0d05; r17 |
+| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 29.0 ps (`pkt_clk`, 64 ps allowed) and 16.7 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `signoff run`, r18, 88d0d05 |
+| SLVT share of cells | at most 28% | 18.15% of 84,717 cells | `make check-vt-share`, r18, 88d0d05 |
+| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5651 final | `make check-utilization`, r18, 88d0d05 |
+| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `signoff run`, r18, 88d0d05 |
+| Detailed routing | no violation | none after twelve passes of the last routing; no short, no open | `signoff run`, r18, 88d0d05 |
+| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `signoff run`, r18, 88d0d05 |
 | Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make signoff`, d0e146a |
 | Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, d0e146a (counts from `make sim-mux-select`, 6824dae) |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r16; the committed LEF and six models equal the rebuilt ones (`rebuilt`, 7 of 7) | `make signoff`, r16, d0e146a |
-| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r16, d0e146a |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r18; the committed LEF and six models equal the rebuilt ones (`rebuilt`, 7 of 7) | `signoff run`, r18, 88d0d05 |
+| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make sim-scan-shift`, r18, 88d0d05 |
 | Four-state reset simulation | no control output unknown | pass | `make signoff`, d0e146a |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 3fe037d |
 
-In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps.
+In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit.
 
 Figures for paths through the macros rest on their typical-only views and are estimates. The run records in [runs/](runs/README.rst) give the reports behind each figure. The design is one flat level, so there is no hierarchy to time flat.
 
@@ -92,7 +93,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run`, every own check and simulation, and the timing reports |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. The committed files in `views/` are those of run r16, whose layout the flow of commit d0e146a builds. From commit 157c3be the flow goes on past that layout with the ECO on the final routes (run r18), so `make signoff` at a later commit builds run r18's layout, which has not yet been finished. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. The committed files in `views/` are those of run r18, whose layout the flow of commit 88d0d05 builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
