@@ -19,7 +19,7 @@ export BUILD_DIR NUM_CORES
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route eco final gds report image image-routed image-units check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco vt-trial final gds report image image-routed image-units check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
 all: report
 
 # -----------------------------------------------------------------------------
@@ -164,8 +164,17 @@ $(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb
 $(eval $(call route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(ECO_ROUTE_ITERATIONS)))
 $(eval $(call stage,6_final,$(BUILD_DIR)/5_12_fix_routed.odb,finish))
 
+# Trial, not part of the flow (run r19): threshold-voltage swaps on the
+# last routes, hold in shift, then setup and slew in o1. A flavour's cells
+# share one footprint and identical pins, so no wire changes, and both runs
+# read the last routing's extraction. The o1 swaps cost shift hold that the
+# o1 run cannot see, so the stages do not feed the finish stage.
+$(eval $(call repair,vt_swap,shift,5_13_vt_shift,$(BUILD_DIR)/5_12_fix_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
+$(eval $(call repair,vt_swap,o1,5_14_vt_o1,$(BUILD_DIR)/5_13_vt_shift.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
+vt-trial: $(BUILD_DIR)/5_14_vt_o1.odb
+
 # Parasitics of the routed stages that the ECO runs read
-$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0,$(eval \
+$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed,$(eval \
 $(BUILD_DIR)/$(stage).spef: $(BUILD_DIR)/$(stage).odb ; \
 	EXTRACT_STAGE=$(stage) $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
 

@@ -35,6 +35,7 @@ r15  `r15_eco_stages.rst`_          d436644      ECO route, 8 p.  -3.65 est.  no
 r16  `r16_tree_by_count.rst`_       eb1c880      GDS, sign-off    -136.82     -1,433.19   +0.09      0 edges    0       27,332 with macros (56% util.)
 r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  see record  see record none       none    r16 placement
 r18  `r18_final_eco.rst`_           88d0d05      GDS, sign-off    -18.97      -181.00     -7.16      0 edges    0       27,428 with macros (57% util.)
+r19  `r19_vt_swap.rst`_             see record   Vt swap, timing  -13.34      -35.36      -11.42     0 edges    0       r18 layout, 18.42% SLVT
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
@@ -42,7 +43,9 @@ The hand-off views of run r14 and their comparison with flat timing are in
 extracted final routes, and DRC counts the router's violations as well as
 the deck's. The file ``signoff.csv`` holds the main figures of run r18's
 sign-off. It is written by ``signoff run --record``, which ``make signoff``
-passes. Run r18's hold figure is shift's at FF; o1 and o0 meet hold.
+passes. The hold figures of runs r18 and r19 are shift's at FF; o1 and o0
+meet hold. Run r19's figures come from a ``signoff run`` of slack and
+electrical alone.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -62,4 +65,5 @@ passes. Run r18's hold figure is shift's at FF; o1 and o0 meet hold.
 .. _r16_tree_by_count.rst: r16_tree_by_count.rst
 .. _r17_tree_trials.rst: r17_tree_trials.rst
 .. _r18_final_eco.rst: r18_final_eco.rst
+.. _r19_vt_swap.rst: r19_vt_swap.rst
 .. _r14_views.rst: r14_views.rst
