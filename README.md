@@ -15,7 +15,7 @@ The RTL is frozen (see below). Run r18 is the layout of record. It was taken to 
 - 49 pins on 22 nets are over the slew limit at SS (worst 362.6 ps), and one output is 0.08 fF over its capacitance limit at FF;
 - the core clock's insertion is 458.9 ps against 350 ps at SS (334.4 ps at FF).
 
-Each stands in [signoff/pending](signoff/pending) with its figure and cause. Run r18 is run r16's layout with the ECO on the final routes: a buffer at each of the three core clock ports and the long clock nets in a session of their own, routed and extracted before any timing repair, then setup, slew and hold repairs in O1, O0 and `shift`, and a last routing of every net from its guide ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). Against run r16 it takes setup from -136.8 ps to -19.0 ps, the slew misses from 123 pins to 49, and the core skew from 143.8 ps to 73.8 ps. The remaining setup, hold and slew misses are what the repairs left within a few ps of their limits on their estimates, before the last routing drew every net again. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes, which change no wire (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`), took setup to -13.3 ps and the slew misses to 9 pins in a `signoff run` of slack and electrical alone, but made hold in `shift` worse (-11.4 ps at FF, and -5.5 ps at TT), because the O1 run made a launch register faster whose shift hold it could not see; it is not part of the flow. The `signoff run` on run r18 ended SIGNOFF OPEN with the pending list of run r16, whose rows name the same two open checks (27 checks pass; slack and electrical open); the rows now give run r18's figures.
+Each stands in [signoff/pending](signoff/pending) with its figure and cause. Run r18 is run r16's layout with the ECO on the final routes: a buffer at each of the three clock ports of the core clock mux and the long clock nets in a session of their own, routed and extracted before any timing repair, then setup, slew and hold repairs in O1, O0 and `shift`, and a last routing of every net from its guide ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). Against run r16 it takes setup from -136.8 ps to -19.0 ps, the slew misses from 123 pins to 49, and the core skew from 143.8 ps to 73.8 ps. The remaining setup and hold misses lie on paths that the repairs had left at +0.09 ps and +5.01 ps on their estimates, before the last routing drew every net again; slew was not clean even in the flow's own reading after the repairs (41 pins over the limit after the O1 run). The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes, which change no wire (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`), took setup to -13.3 ps and the slew misses to 9 pins in a `signoff run` of slack and electrical alone, but made hold in `shift` worse (-11.4 ps at FF, and -5.5 ps at TT), because the O1 run made a launch register faster whose shift hold it could not see; it is not part of the flow. The `signoff run` on run r18 ended SIGNOFF OPEN with the pending list of run r16, whose rows name the same two open checks (27 checks pass; slack and electrical open); the rows now give run r18's figures.
 
 The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, and run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it.
 
