@@ -201,8 +201,8 @@ routing was taken further.
 ================
 
 The second detailed routing (every net from its guide, up to 13 passes on
-12 threads) first ran in the previous working window and was stopped in
-its third pass, with nothing written. It was run again from ``5_5_eco_o0``
+12 threads) first ran in an earlier attempt that was stopped in its
+third pass, with nothing written. It was run again from ``5_5_eco_o0``
 with the same stamps and ended after its ninth pass with no violation, in
 2 h 31 min and at 38.4 GB at its peak. The passes that both runs ended
 gave the same counts, as the pinned thread count should. The following

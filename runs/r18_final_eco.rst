@@ -172,7 +172,7 @@ new hold buffers. Near the end of its second pass (2,840 violations at
 
 Neither pin's net had been changed. The stage's second attempt, with both
 nets unwired, was stopped in its first pass, because it could not end
-within that working window. Each retry costs a whole attempt, and such a
+in the time available. Each retry costs a whole attempt, and such a
 pin can turn up in a later pass as well as the first.
 
 The last routing was therefore changed (commit 88d0d05) to draw every net
