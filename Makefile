@@ -155,6 +155,22 @@ CLOCK_ROUTE_ITERATIONS ?= 0
 # stops on DRT-1231 there, the pins are collected in a list beside the log,
 # their nets lose their wires in the next attempt, and the stage is tried
 # up to four times.
+define eco_route
+$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl,$(3) $(ROUTE_THREADS)))
+$(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
+	mkdir -p $(LOGS)
+	touch $(LOGS)/$(2).blocked
+	for attempt in 1 2 3 4; do \
+	    ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" BLOCKED_PINS=$(LOGS)/$(2).blocked \
+	        $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/$(2).log && break; \
+	    known=$$$$(sort -u $(LOGS)/$(2).blocked | wc -l); \
+	    grep -oE 'DRT-1231\] Pin [^ ]+' $(LOGS)/$(2).log | cut -d' ' -f3 >> $(LOGS)/$(2).blocked; \
+	    test $$$$(sort -u $(LOGS)/$(2).blocked | wc -l) -gt $$$$known; \
+	done
+	test -s $$@
+	! $(call unmatched,$(LOGS)/$(2).log)
+endef
+
 FIX_SCRIPTS := flow/scripts/eco_procs.tcl
 $(eval $(call repair,eco_clock,o1,5_7_eco_clock,$(BUILD_DIR)/5_6_eco_routed.odb,$(FIX_SCRIPTS) flow/scripts/clock_procs.tcl,,$(BUILD_DIR)/5_6_eco_routed.spef))
 $(eval $(call eco_route,$(BUILD_DIR)/5_7_eco_clock.odb,5_8_clock_routed,$(CLOCK_ROUTE_ITERATIONS)))
