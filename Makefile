@@ -178,7 +178,19 @@ $(eval $(call repair,eco_final,o1,5_9_fix_o1,$(BUILD_DIR)/5_8_clock_routed.odb,$
 $(eval $(call repair,eco_final,o0,5_10_fix_o0,$(BUILD_DIR)/5_9_fix_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_9_fix_o1.spef))
 $(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_10_fix_o0.spef))
 $(eval $(call route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(ECO_ROUTE_ITERATIONS)))
-$(eval $(call stage,6_final,$(BUILD_DIR)/5_12_fix_routed.odb,finish))
+
+# Last repairs on those routes (run r20): o1, o0 and shift, each on the
+# extraction of the last one's database; the routing after them draws only
+# the nets that they changed, among the wires in place, so that the other
+# nets keep the parasitics on which the repairs ran. Pins that the router
+# finds without an access point are handled as in the clock routing.
+LAST_ROUTE_ITERATIONS ?= 20
+LAST_SCRIPTS := $(FIX_SCRIPTS) flow/scripts/eco_session.tcl
+$(eval $(call repair,eco_last,o1,5_15_last_o1,$(BUILD_DIR)/5_12_fix_routed.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
+$(eval $(call repair,eco_last,o0,5_16_last_o0,$(BUILD_DIR)/5_15_last_o1.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_15_last_o1.spef))
+$(eval $(call repair,eco_last,shift,5_17_last_shift,$(BUILD_DIR)/5_16_last_o0.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_16_last_o0.spef))
+$(eval $(call eco_route,$(BUILD_DIR)/5_17_last_shift.odb,5_18_last_routed,$(LAST_ROUTE_ITERATIONS)))
+$(eval $(call stage,6_final,$(BUILD_DIR)/5_18_last_routed.odb,finish))
 
 # Trial, not part of the flow (run r19): threshold-voltage swaps on the
 # last routes, hold in shift, then setup and slew in o1. A flavour's cells
@@ -190,11 +202,11 @@ $(eval $(call repair,vt_swap,o1,5_14_vt_o1,$(BUILD_DIR)/5_13_vt_shift.odb,$(FIX_
 vt-trial: $(BUILD_DIR)/5_14_vt_o1.odb
 
 # Parasitics of the routed stages that the ECO runs read
-$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed,$(eval \
+$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed 5_15_last_o1 5_16_last_o0 5_18_last_routed,$(eval \
 $(BUILD_DIR)/$(stage).spef: $(BUILD_DIR)/$(stage).odb ; \
 	EXTRACT_STAGE=$(stage) $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
 
-eco: $(BUILD_DIR)/5_12_fix_routed.odb
+eco: $(BUILD_DIR)/5_18_last_routed.odb
 
 cts: $(BUILD_DIR)/4_3_repaired_o0.odb
 route: $(BUILD_DIR)/5_2_routed.odb

@@ -46,7 +46,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_DB) flow/scripts/views_lef.tcl
 
 # One session for each mode and corner, with that corner's libraries alone
 define view_liberty
-$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEWS)/$(DESIGN)_$(2).spef flow/scripts/views_liberty.tcl \
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEWS)/$(DESIGN)_$(2).spef flow/scripts/views_liberty.tcl flow/scripts/views_procs.tcl \
         flow/scripts/setup.tcl $(SDC_FILES)
 	VIEW_MODE=$(1) VIEW_CORNER=$(shell echo $(2) | tr a-z A-Z) \
 	    $(OPENROAD) flow/scripts/views_liberty.tcl 2>&1 | tee $(LOGS)/views_$(1)_$(2).log

@@ -8,45 +8,14 @@ set mode        $::env(VIEW_MODE)
 set view_corner $::env(VIEW_CORNER)
 set flow_corners [string tolower $view_corner]
 source flow/scripts/setup.tcl
+source flow/scripts/views_procs.tcl
 set views $build/views
 
 read_db $build/6_final.odb
 
-# Clock ports without a driving cell. write_timing_model counts a clock
-# port's driver into every arc of its clock, and the parent level times its
-# own clock driver, so environment.sdc's driving cell is kept off the ports
-# of the mode's clocks while the constraints are read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach pin [get_property $clock sources] {
-            lappend clock_ports [get_full_name $pin]
-        }
-    }
-    set ports {}
-    foreach port [get_ports [lindex $args end]] {
-        if {[get_full_name $port] ni $clock_ports} {
-            lappend ports $port
-        }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
-
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-
-# In shift test_mode holds the enable of the core mux's scan gate at 1, and
-# OpenSTA passes no rising edge through a clock gate whose enable is held,
-# so the core tree would go unclocked. Both scan ports are lifted, as in the
-# flow's shift repair and the timing reports, and are not timed.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {test_mode test_se}]
-    set_false_path -from [get_ports {test_mode test_se}]
-}
+# The mode's constraints without a driver on the clock ports, and shift's
+# scan ports lifted (views_procs.tcl)
+read_model_sdc $mode
 
 # Parasitics after the output loads are cleared. The model's output tables
 # add the load, and a port load that is set before the SPEF stays in its
