@@ -68,13 +68,14 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 UNMATCHED   := WARNING STA-[0-9]+.*(not found|no matches)
 unmatched    = grep -E '$(UNMATCHED)' $(1) | grep -v 'STA-1111'
 
-# Each stage runs one script on the last stage's database. Stages that time
-# the design also take the constraints into their stamp.
+# Each stage runs one script on the last stage's database, whose stage name
+# it gets in STAGE_INPUT. Stages that time the design also take the
+# constraints into their stamp.
 define stage
 $(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4),$(5)))
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 	! $(call unmatched,$(LOGS)/$(1).log)
 endef
 

@@ -5,7 +5,8 @@
 set flow_corners {ss ff}
 set ::clock_tree_built 1
 source flow/scripts/setup.tcl
-load_design 5_12_fix_routed
+# The last routed stage, as the Makefile names it
+load_design $::env(STAGE_INPUT)
 
 # Filler in every row gap, then supplies. Each gap takes the filler of its
 # neighbours' threshold voltage, so all three flavours are offered. Decap
