@@ -432,6 +432,35 @@ run.
        clock port that meets more than one cell (``clk_a``, ``clk_b``,
        ``scan_clk``).
      - ``signoff`` electrical check on run r18: ``port_buffers`` passes
+   * - 31
+     - Run r18's last routing drew every net again from its guide and moved
+       the slack of the ECO's repairs by up to 19 ps: setup in o1 missed by
+       19.0 ps, hold in shift by 7.2 ps, and 49 pins were over the slew
+       limit. ``repair_design`` judges a net's slew on its own estimates and
+       left nets that the extraction puts over the limit unchanged.
+     - serious
+     - A last ECO on those routes (run r20): slew to 298 ps, with the next
+       stronger cell for a driver that ``repair_design`` leaves over it,
+       setup to +10 ps, hold to +5 ps and in shift to +10 ps, the nets near
+       setup in o1 and o0 held during the shift run; then only the changed
+       nets are routed, among the wires in place.
+     - ``signoff`` slack and electrical checks on run r20 (a run of
+       slack, electrical and parasitics alone): setup at SS -3.7 ps in o1
+       on 1 endpoint (run r18: -19.0 ps on 25), hold met in every mode
+       (shift at FF +7.7 ps), no slew or capacitance miss. Slack stays
+       open in the pending list
+   * - 32
+     - Commit 88d0d05 deleted the Makefile's rule of the one-pass clock
+       routing (``eco_route``) while the stage ``5_8_clock_routed`` still
+       called it, so ``make signoff`` from a clean checkout stopped before
+       the final ECO with no rule for that stage.
+     - moderate
+     - The rule is restored unchanged (its content stamp matched), and the
+       last routing of run r20 uses it too.
+     - a dry run of ``make`` into an empty build folder, with synthesis
+       held (``make -n -o``), lists every stage through
+       ``5_18_last_routed`` and the GDS; ``make signoff`` from a clean
+       checkout was not run
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

@@ -8,7 +8,8 @@ Prudhoe-MAP integration
 Prudhoe-MAP is delivered as the flat hard block ``prudhoe_map`` on ASAP7,
 with 13 fakeram macros inside. Coordinates below are in the block's own
 frame, with the origin at the lower-left corner of the die and north up
-(R0). The figures come from the routed layout of record, run r18, which is
+(R0). The figures come from run r18, the last layout through the whole
+sign-off, except where section 8 gives run r20's; the block is
 not yet signed off (section 8).
 
 ======================== ===========================================
@@ -241,11 +242,14 @@ FF     0.77 V, 0 C
 8 Open items
 ============
 
-Run r18 is not signed off. Its routing, DRC, LVS, clock checks, power,
-IR drop and the core clock's skew pass, and the three core clock ports are
-buffered. It misses setup at SS by 19.0 ps in O1 (25 endpoints), hold in
-shift at FF by 7.2 ps (6 endpoints), the slew limit at 49 pins at SS, the
-capacitance limit at one output by 0.08 fF at FF, and the core clock's
-insertion (458.9 ps against 350 ps at SS). Each open item stands in the
-sign-off pending list (``signoff/pending``) with its figure and cause, and
-the views of a later run replace these figures once it is signed off.
+The block is not signed off. The views in ``views/`` are those of run
+r20, which is run r18's layout with a last ECO on its routes. A sign-off
+run of slack, electrical and parasitics on run r20 finds one miss: setup
+at SS by 3.7 ps in O1 on one endpoint; hold is met in every mode and
+corner, and no pin is over the slew or capacitance limits. The core
+clock's insertion is 459.0 ps against 350 ps at SS. Routing, DRC, LVS,
+clock checks, power and IR drop passed on run r18 and have not been run
+again on run r20; the other figures in these notes are run r18's. Each
+open item stands in the sign-off pending list (``signoff/pending``) with
+its figure and cause, and the views of a later run replace these figures
+once it is signed off.

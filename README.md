@@ -8,16 +8,15 @@ The picture shows run r18's final layout (north up): the 13 macros, the logic of
 
 ## Status
 
-The RTL is frozen (see below). Run r18 is the layout of record. It was taken to GDS with no router violation and through the whole `signoff run` with `--record` at commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout (the simulations that read only the RTL passed at commit 157c3be, with the same RTL and benches). The block is **not signed off**. Routing, DRC, LVS, clocks, power, IR drop and the core clock's skew pass, and the misses are these:
+The RTL is frozen (see below). Run r18 is the last layout taken through the whole `signoff run` with `--record` (commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout). The flow at this commit builds run r20, which is run r18's layout with a last ECO on its routes: slew, setup and hold repairs in O1, O0 and `shift` with margins, and a routing of only the changed nets among the wires in place ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)). Run r20 has been through `signoff run --only slack,electrical,parasitics` (commit 83315f0) and the clock tree check, not yet through the whole `signoff run`. The block is **not signed off**. On run r20:
 
-- setup at SS misses by 19.0 ps in O1 on 25 endpoints (TNS -0.181 ns), on paths from `u_gfp_encap` across the block into `u_client_buf` and `u_just_eng`; O0 meets setup;
-- hold in `shift` at FF misses by 7.2 ps on 6 paths into the first stages of `u_ing_fifo`'s synchronizers;
-- 49 pins on 22 nets are over the slew limit at SS (worst 362.6 ps), and one output is 0.08 fF over its capacitance limit at FF;
-- the core clock's insertion is 458.9 ps against 350 ps at SS (334.4 ps at FF).
+- setup at SS misses by 3.7 ps in O1 on 1 of 26,367 endpoints (`u_gfp_encap` across the block into `u_just_eng`); O0 meets setup; hold is met in every mode and corner, `shift` included (worst +4.6 ps);
+- the electrical check passes: no pin over the slew or capacitance limits, and the clock ports are buffered;
+- the core clock's insertion is 459.0 ps against 350 ps at SS (the tree is run r18's).
 
-Each stands in [signoff/pending](signoff/pending) with its figure and cause. Run r18 is run r16's layout with the ECO on the final routes: a buffer at each of the three clock ports of the core clock mux and the long clock nets in a session of their own, routed and extracted before any timing repair, then setup, slew and hold repairs in O1, O0 and `shift`, and a last routing of every net from its guide ([runs/r18_final_eco.rst](runs/r18_final_eco.rst)). Against run r16 it takes setup from -136.8 ps to -19.0 ps, the slew misses from 123 pins to 49, and the core skew from 143.8 ps to 73.8 ps. The remaining setup and hold misses lie on paths that the repairs had left at +0.09 ps and +5.01 ps on their estimates, before the last routing drew every net again; slew was not clean even in the flow's own reading after the repairs (41 pins over the limit after the O1 run). The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes, which change no wire (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`), took setup to -13.3 ps and the slew misses to 9 pins in a `signoff run` of slack and electrical alone, but made hold in `shift` worse (-11.4 ps at FF, and -5.5 ps at TT), because the O1 run made a launch register faster whose shift hold it could not see; it is not part of the flow. The `signoff run` on run r18 ended SIGNOFF OPEN with the pending list of run r16, whose rows name the same two open checks (27 checks pass; slack and electrical open); the rows now give run r18's figures.
+Each miss stands in [signoff/pending](signoff/pending) with its figure and cause. Against run r18, run r20 takes setup from -19.0 ps on 25 endpoints to -3.7 ps on one, hold in `shift` from -7.2 ps to +7.7 ps, and the slew misses from 49 pins to none. The other checks (routing, DRC, LVS, clocks, power, IR drop, the benches) passed on run r18 and were not run again on run r20. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`) is not part of the flow.
 
-The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, and run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it.
+The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it, and run r20 the flow of commit 83315f0, where `signoff run --only slack,electrical,parasitics` and `make check-clock-tree` ran on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -29,21 +28,21 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `signoff run`, r18, 88d0d05 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
-| Setup, routed, O1 and O0 at SS | met | O1 -19.0 ps (25 endpoints, TNS -0.181 ns), from `u_gfp_encap` across the block into `u_client_buf` and `u_just_eng`; O0 met; estimate (r16: -136.8 ps) | `signoff run`, r18, 88d0d05 |
-| Hold, routed, every mode at SS, TT and FF | met | met in O1 and O0; `shift` at FF -7.2 ps (6 endpoints, into `u_ing_fifo`'s synchronizers), estimate | `signoff run`, r18, 88d0d05 |
-| Hold, routed, shift | met | -7.2 ps at FF (above); passes at SS and TT (r14: -140.5 ps, r16: met) | `signoff run`, r18, 88d0d05 |
-| Slew and capacitance, routed | within Liberty's limits | 49 pins on 22 nets over 320 ps at SS (worst 362.6 ps), none at TT and FF; one output 0.08 fF over its limit at FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r16: 123 pins, worst 491 ps, ports unbuffered) | `signoff run`, r18, 88d0d05 |
-| Core clock skew, O1 and O0 | at most 80 ps | 73.8 ps at SS (registers 385.1 to 458.9 ps), 62.7 ps at FF, in O1 and O0 (r16: 143.8 ps at SS) | `make check-clock-tree`, r18, 88d0d05 |
-| Core clock insertion, O1 and O0 | at most 350 ps | 458.9 ps in O1 and O0 at SS, 334.4 and 334.2 ps at FF (r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r18, 88d0d05; r17 |
+| Setup, routed, O1 and O0 at SS | met | O1 -3.7 ps (1 of 26,367 endpoints), from `u_gfp_encap` across the block into `u_just_eng`; O0 +72.8 ps; estimate (r18: -19.0 ps on 25 endpoints, r16: -136.8 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
+| Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
+| Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +17.8 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
+| Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
+| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS in O1 (r20); 73.8 ps at SS (registers 385.1 to 458.9 ps) and 62.7 ps at FF, in O1 and O0 (r18; r16: 143.8 ps at SS) | `make check-clock-tree`, r20, 83315f0 (O1 at SS); r18, 88d0d05 |
+| Core clock insertion, O1 and O0 | at most 350 ps | 459.0 ps in O1 at SS (r20); 458.9 ps in O1 and O0 at SS, 334.4 and 334.2 ps at FF (r18; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r20, 83315f0 (O1 at SS); r18, 88d0d05; r17 |
 | Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 29.0 ps (`pkt_clk`, 64 ps allowed) and 16.7 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `signoff run`, r18, 88d0d05 |
 | SLVT share of cells | at most 28% | 18.15% of 84,717 cells | `make check-vt-share`, r18, 88d0d05 |
 | Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5651 final | `make check-utilization`, r18, 88d0d05 |
 | Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `signoff run`, r18, 88d0d05 |
-| Detailed routing | no violation | none after twelve passes of the last routing; no short, no open | `signoff run`, r18, 88d0d05 |
+| Detailed routing | no violation | r20: none after seven passes of the routing of the changed nets (the router's own count; the `routing` check was not run); r18: none after twelve passes, no short, no open | flow log, r20, d5eaeec; `signoff run`, r18, 88d0d05 |
 | DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `signoff run`, r18, 88d0d05 |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make signoff`, d0e146a |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make sim-mux-switch`, ec326ee (RTL and benches as at e7aef33); `make signoff`, d0e146a |
 | Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, d0e146a (counts from `make sim-mux-select`, 6824dae) |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r18; the committed LEF and six models equal the rebuilt ones (`rebuilt`, 7 of 7) | `signoff run`, r18, 88d0d05 |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r20 and committed (the LEF is unchanged from run r18); the `rebuilt` comparison was not run on them (r18: 7 of 7) | `make views`, r20, 83315f0; `signoff run`, r18, 88d0d05 |
 | Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make sim-scan-shift`, r18, 88d0d05 |
 | Four-state reset simulation | no control output unknown | pass | `make signoff`, d0e146a |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 3fe037d |
@@ -78,7 +77,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, quarters and taps, the domain, port and far group trees, then repair at SS and FF in O1 and O0 |
 | `make route` | global routing with repair and antennas, then a first detailed routing of one pass (`ROUTE_ITERATIONS`, the last pass, 0 by default), whose wires serve the ECO's extraction |
-| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12). Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
+| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times). Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
 | `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on the last routes, which change no wire, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
@@ -94,7 +93,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run`, every own check and simulation, and the timing reports |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. The committed files in `views/` are those of run r18, whose layout the flow of commit 88d0d05 builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). The committed files in `views/` are those of run r20, whose layout the flow of this commit builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
