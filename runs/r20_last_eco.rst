@@ -162,12 +162,17 @@ Hold, o1 and o0 at SS / TT / FF met                              +28.3 / +13.2 /
 Hold, shift at SS / TT / FF     met / met / -7.2 ps              +15.8 / +17.8 / +7.7 ps
 Slew, every corner              49 pins at SS, worst 362.6 ps    none over the limit
 Capacitance, every corner       1 pin at FF, 23.12 fF (23.04)    none over the limit
-Core insertion, o1 at SS        458.9 ps                         459.0 ps
-Core skew, o1 at SS             73.8 ps                          73.7 ps
+Core insertion, o1 at SS / FF   458.9 / 334.4 ps                 459.0 / 334.5 ps
+Core skew, o1 at SS / FF        73.8 / 62.7 ps                   73.7 / 62.7 ps
+SLVT share                      18.15% of 84,717 cells           18.30% of 84,986 cells
+Final utilization               0.5651                           0.5655
 =============================== ================================ ================================
 
 The clock figures come from ``make check-clock-tree`` on the final
-database, in o1 at SS; the tree is run r18's, unchanged. The one setup
+database (o0 reads the same, 334.4 ps at FF); the tree is run r18's,
+unchanged. ``check-vt-share`` and ``check-utilization`` pass. The layout
+pictures are ``images/r20_units.png`` and ``images/r20_routed.png``
+(``make image-units`` and ``image-routed`` on this run's DEF and GDS). The one setup
 miss starts at ``u_gfp_encap/out_client[1][0]`` and runs through the
 chain of four ``BUFx6f`` buffers on the long wire across the block
 (``wire315`` to ``wire312``, whose last net adds 129 ps before
@@ -188,9 +193,7 @@ paths of run r18's miss now pass.
   the ``rebuilt`` comparison of the committed views. ``runs/signoff.csv``
   still holds run r18's figures.
 * ``make reports``, ``checks-negative``, ``sim-scan-shift`` and the
-  floorplan checks on run r20's database, and the layout pictures.
-* ``check-clock-tree`` in o0 and at FF (the o1 SS figures above were read
-  from the check's log before the runs were stopped for landing).
+  floorplan checks on run r20's database.
 * The Liberty models against flat timing; run r14's comparison stands.
 * ``eco_last.tcl`` prints ``eco: wires of 0 changed nets removed`` in
   every session, since the incremental global routing has already removed

@@ -2,13 +2,13 @@
 
 Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices of the fine-grain OTN edge chip. It takes client packets from the packet switch over a 128-bit credit link, encapsulates them in GFP-F, buffers four 16-byte blocks per client, and sends them to the ODU framer in calendar sub-slot order with stuff and overhead blocks. It is built flat as the level `prudhoe_map` on ASAP7, with a core clock of 1.0625 GHz in O1 (`clk_a`) or 622.08 MHz in O0 (`clk_b`), scan shift on `scan_clk`, six asynchronous clocks, 13 SRAM macros and about 70,000 cells at `CLIENTS` = 192.
 
-<img src="runs/images/r18_units.png" alt="Units of run r18's layout, with the macros and the core clock trunk">
+<img src="runs/images/r20_units.png" alt="Units of run r20's layout, with the macros and the core clock trunk">
 
-The picture shows run r18's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. The routing layers are in `runs/images/r18_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows run r20's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. The routing layers are in `runs/images/r20_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below). Run r18 is the last layout taken through the whole `signoff run` with `--record` (commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout). The flow at this commit builds run r20, which is run r18's layout with a last ECO on its routes: slew, setup and hold repairs in O1, O0 and `shift` with margins, and a routing of only the changed nets among the wires in place ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)). Run r20 has been through `signoff run --only slack,electrical,parasitics` (commit 83315f0) and the clock tree check, not yet through the whole `signoff run`. The block is **not signed off**. On run r20:
+The RTL is frozen (see below). Run r18 is the last layout taken through the whole `signoff run` with `--record` (commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout). The flow at this commit builds run r20, which is run r18's layout with a last ECO on its routes: slew, setup and hold repairs in O1, O0 and `shift` with margins, and a routing of only the changed nets among the wires in place ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)). Run r20 has been through `signoff run --only slack,electrical,parasitics` (commit 83315f0) and the clock tree, Vt share and utilization checks, not yet through the whole `signoff run`. The block is **not signed off**. On run r20:
 
 - setup at SS misses by 3.7 ps in O1 on 1 of 26,367 endpoints (`u_gfp_encap` across the block into `u_just_eng`); O0 meets setup; hold is met in every mode and corner, `shift` included (worst +4.6 ps);
 - the electrical check passes: no pin over the slew or capacitance limits, and the clock ports are buffered;
@@ -16,7 +16,7 @@ The RTL is frozen (see below). Run r18 is the last layout taken through the whol
 
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause. Against run r18, run r20 takes setup from -19.0 ps on 25 endpoints to -3.7 ps on one, hold in `shift` from -7.2 ps to +7.7 ps, and the slew misses from 49 pins to none. The other checks (routing, DRC, LVS, clocks, power, IR drop, the benches) passed on run r18 and were not run again on run r20. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`) is not part of the flow.
 
-The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it, and run r20 the flow of commit 83315f0, where `signoff run --only slack,electrical,parasitics` and `make check-clock-tree` ran on it.
+The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it, and run r20 the flow of commit 83315f0, where `signoff run --only slack,electrical,parasitics`, `make check-clock-tree`, `check-vt-share` and `check-utilization` ran on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -32,11 +32,11 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
 | Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +17.8 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
 | Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
-| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS in O1 (r20); 73.8 ps at SS (registers 385.1 to 458.9 ps) and 62.7 ps at FF, in O1 and O0 (r18; r16: 143.8 ps at SS) | `make check-clock-tree`, r20, 83315f0 (O1 at SS); r18, 88d0d05 |
-| Core clock insertion, O1 and O0 | at most 350 ps | 459.0 ps in O1 at SS (r20); 458.9 ps in O1 and O0 at SS, 334.4 and 334.2 ps at FF (r18; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r20, 83315f0 (O1 at SS); r18, 88d0d05; r17 |
+| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS, 62.7 ps at FF, in O1 and O0 (r18: 73.8 ps at SS; r16: 143.8 ps) | `make check-clock-tree`, r20, 83315f0 |
+| Core clock insertion, O1 and O0 | at most 350 ps | 459.0 ps in O1 and O0 at SS, 334.5 and 334.4 ps at FF (r18: 458.9 ps; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r20, 83315f0; r17 |
 | Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 29.0 ps (`pkt_clk`, 64 ps allowed) and 16.7 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `signoff run`, r18, 88d0d05 |
-| SLVT share of cells | at most 28% | 18.15% of 84,717 cells | `make check-vt-share`, r18, 88d0d05 |
-| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5651 final | `make check-utilization`, r18, 88d0d05 |
+| SLVT share of cells | at most 28% | 18.30% of 84,986 cells (r18: 18.15% of 84,717) | `make check-vt-share`, r20, 83315f0 |
+| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5655 final (r18: 0.5651) | `make check-utilization`, r20, 83315f0 |
 | Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `signoff run`, r18, 88d0d05 |
 | Detailed routing | no violation | r20: none after seven passes of the routing of the changed nets (the router's own count; the `routing` check was not run); r18: none after twelve passes, no short, no open | flow log, r20, d5eaeec; `signoff run`, r18, 88d0d05 |
 | DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `signoff run`, r18, 88d0d05 |
@@ -107,5 +107,5 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | LEF abstract and Liberty models of the layout of record, generated by `make views` |
+| `views/` | LEF abstract and Liberty models of the layout that the flow builds (run r20), generated by `make views` |
 | `runs/` | table of runs, run records and layout pictures |
