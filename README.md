@@ -11,7 +11,7 @@ The picture shows run r20's final layout (north up): the 13 macros, the logic of
 The RTL is frozen (see below). Run r18 is the last layout taken through the whole `signoff run` with `--record` (commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout). The flow at this commit builds run r20, which is run r18's layout with a last ECO on its routes: slew, setup and hold repairs in O1, O0 and `shift` with margins, and a routing of only the changed nets among the wires in place ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)). Run r20 has been through `signoff run --only slack,electrical,parasitics` (commit 83315f0) and the clock tree, Vt share and utilization checks, not yet through the whole `signoff run`. The block is **not signed off**. On run r20:
 
 - setup at SS misses by 3.7 ps in O1 on 1 of 26,367 endpoints (`u_gfp_encap` across the block into `u_just_eng`); O0 meets setup; hold is met in every mode and corner, `shift` included (worst +4.6 ps);
-- the electrical check passes: no pin over the slew or capacitance limits, and the clock ports are buffered;
+- every item of the electrical check passes (20 of 20): no pin over the slew or capacitance limits, and the clock ports are buffered;
 - the core clock's insertion is 459.0 ps against 350 ps at SS (the tree is run r18's).
 
 Each miss stands in [signoff/pending](signoff/pending) with its figure and cause. Against run r18, run r20 takes setup from -19.0 ps on 25 endpoints to -3.7 ps on one, hold in `shift` from -7.2 ps to +7.7 ps, and the slew misses from 49 pins to none. The other checks (routing, DRC, LVS, clocks, power, IR drop, the benches) passed on run r18 and were not run again on run r20. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`) is not part of the flow.
