@@ -105,7 +105,7 @@ place: $(BUILD_DIR)/3_5_placed.odb
 define repair
 $(eval $(call stamp,$(3),$(4) flow/scripts/setup.tcl flow/scripts/modes.tcl flow/scripts/$(1).tcl flow/scripts/clock_cells.tcl $(5) $(SDC_FILES),$(6)))
 $(BUILD_DIR)/$(3).odb: $(STAMPS)/$(3).sha $(7)
-	REPAIR_STAGES="$(2) $(basename $(notdir $(4))) $(3)" $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log
+	REPAIR_STAGES="$(2) $(basename $(notdir $(4))) $(3)" STAGE_SPEF=$(basename $(notdir $(7))) $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log
 	! $(call unmatched,$(LOGS)/$(3).log)
 endef
 
@@ -191,13 +191,20 @@ $(eval $(call repair,eco_last,o1,5_15_last_o1,$(BUILD_DIR)/5_12_fix_routed.odb,$
 $(eval $(call repair,eco_last,o0,5_16_last_o0,$(BUILD_DIR)/5_15_last_o1.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_15_last_o1.spef))
 $(eval $(call repair,eco_last,shift,5_17_last_shift,$(BUILD_DIR)/5_16_last_o0.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_16_last_o0.spef))
 $(eval $(call eco_route,$(BUILD_DIR)/5_17_last_shift.odb,5_18_last_routed,$(LAST_ROUTE_ITERATIONS)))
-$(eval $(call stage,6_final,$(BUILD_DIR)/5_18_last_routed.odb,finish))
 
-# Trial, not part of the flow (run r19): threshold-voltage swaps on the
-# last routes, hold in shift, then setup and slew in o1. A flavour's cells
-# share one footprint and identical pins, so no wire changes, and both runs
-# read the last routing's extraction. The o1 swaps cost shift hold that the
-# o1 run cannot see, so the stages do not feed the finish stage.
+# Threshold-voltage swaps on the last routes (run r21), which change no
+# wire: setup and slew in o1, then hold in shift, where a launch register
+# that the o1 run made faster may miss hold at its scan output. Both read
+# the last routing's extraction.
+$(eval $(call repair,vt_swap,o1,5_19_vt_o1,$(BUILD_DIR)/5_18_last_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_18_last_routed.spef))
+$(eval $(call repair,vt_swap,shift,5_20_vt_shift,$(BUILD_DIR)/5_19_vt_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_18_last_routed.spef))
+$(eval $(call stage,6_final,$(BUILD_DIR)/5_20_vt_shift.odb,finish))
+
+# Trial, not part of the flow (run r19): threshold-voltage swaps on run
+# r18's routes, hold in shift, then setup and slew in o1. The o1 swaps cost
+# shift hold that the o1 run cannot see, so these stages do not feed the
+# finish stage; stages 5_19 and 5_20 above run the shift swaps after the o1
+# ones instead.
 $(eval $(call repair,vt_swap,shift,5_13_vt_shift,$(BUILD_DIR)/5_12_fix_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
 $(eval $(call repair,vt_swap,o1,5_14_vt_o1,$(BUILD_DIR)/5_13_vt_shift.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
 vt-trial: $(BUILD_DIR)/5_14_vt_o1.odb
@@ -207,7 +214,7 @@ $(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_rou
 $(BUILD_DIR)/$(stage).spef: $(BUILD_DIR)/$(stage).odb ; \
 	EXTRACT_STAGE=$(stage) $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
 
-eco: $(BUILD_DIR)/5_18_last_routed.odb
+eco: $(BUILD_DIR)/5_20_vt_shift.odb
 
 cts: $(BUILD_DIR)/4_3_repaired_o0.odb
 route: $(BUILD_DIR)/5_2_routed.odb

@@ -2,16 +2,18 @@
 # vt_swap.tcl : threshold-voltage swaps on the final routes, one mode a run
 # =============================================================================
 
-# The last routing draws every net again, so its extraction differs from
-# the one on which the ECO repaired, by a few ps of slack and of slew. The
-# kit's three flavours of a cell share one footprint and identical pins
-# (their LEFs differ only in the implant layers), so a cell can change its
-# flavour on the routed database and no wire changes. The run in shift gives
-# the cells of the paths that miss hold a slower flavour, and the run in o1
-# gives the cells of the paths that miss setup, and the drivers of pins
-# over the slew limit, the faster one. Both read the last routing's
-# extraction, since no wire changes after it. A driver that is already
-# SLVT, or a miss that no swap mends, is left to the sign-off's reading.
+# The last routing's extraction differs from the one on which the ECO
+# repaired, by a few ps of slack and of slew. The kit's three flavours of a
+# cell share one footprint and identical pins (their LEFs differ only in
+# the implant layers), so a cell can change its flavour on the routed
+# database and no wire changes. The run in o1 gives the cells of the paths
+# that miss setup, registers too, and the drivers of pins over the slew
+# target the faster flavour; the run in shift that follows gives the cells
+# of the paths that miss hold, and their launch registers, the slower one.
+# Both read the last routing's extraction (STAGE_SPEF), since no wire
+# changes after it. A driver that is already SLVT, or a miss that no swap
+# mends, is left to the sign-off's reading. The stages 5_19 and 5_20 run it
+# on the last routes; 5_13 and 5_14 are run r19's trial on earlier ones.
 set flow_corners {ss ff}
 source flow/scripts/setup.tcl
 source flow/scripts/modes.tcl
@@ -23,7 +25,11 @@ lift_test_mode $mode
 if {$mode ne "shift"} {
     set_false_path -setup -to [get_pins */SI]
 }
-read_stage_spef 5_12_fix_routed
+# The extraction of the last routing, which the stage rule names
+if {![info exists ::env(STAGE_SPEF)] || $::env(STAGE_SPEF) eq ""} {
+    error "vt swap: no STAGE_SPEF given"
+}
+read_stage_spef $::env(STAGE_SPEF)
 
 # Margins in ps: setup and hold below these count as misses here, and slew
 # is brought under 300 ps against the Liberty limit of 320 ps, since the
@@ -69,7 +75,8 @@ proc output_slack {inst min_max} {
 }
 
 # Instances of a path's data part. The registers at its ends are left out
-# where registers is 0.
+# where registers is 0, and only the launch register is kept where it is
+# "launch".
 proc path_cells {path_end registers} {
     set cells {}
     # The points begin with the launch clock's network: collect from the
@@ -83,7 +90,13 @@ proc path_cells {path_end registers} {
         set cell [get_cells -quiet -of_objects $pin]
         if {[llength $cell] == 0} continue
         set inst [sta::sta_to_db_inst $cell]
-        if {!$registers && [[$inst getMaster] isSequential]} continue
+        if {[[$inst getMaster] isSequential]} {
+            if {$registers eq "launch"} {
+                if {[llength $cells] > 0} continue
+            } elseif {!$registers} {
+                continue
+            }
+        }
         if {[lsearch -exact $cells $inst] < 0} {
             lappend cells $inst
         }
@@ -118,8 +131,11 @@ summary "before, mode $mode"
 set swapped 0
 
 if {$mode eq "shift"} {
-    # Hold: the cells between the registers of each path under the margin
-    # at FF take the next slower flavour, one step a round
+    # Hold: the cells of each path under the margin at FF take the next
+    # slower flavour, one step a round: the cells between the registers and
+    # the launch register, which the o1 run may have made faster for setup
+    # while its scan output, timed in shift alone against the scan clock's
+    # arrivals, had the hold slack
     for {set round 1} {$round <= 3} {incr round} {
         set paths [find_timing_paths -path_delay min -corner ff \
                        -group_path_count 500 -endpoint_path_count 1 \
@@ -129,7 +145,7 @@ if {$mode eq "shift"} {
         # timing of the round and swapped
         set cells {}
         foreach path_end $paths {
-            foreach inst [path_cells $path_end 0] {
+            foreach inst [path_cells $path_end launch] {
                 if {[lsearch -exact $cells $inst] < 0} {
                     lappend cells $inst
                 }
