@@ -292,10 +292,14 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # The whole sign-off: every stage to GDS, the command on the final layout,
-# then the project's own checks and simulations. Each part runs even after
-# an earlier one fails, and the target fails if any did. The command's
-# figures go to runs/signoff.csv.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# and beside it the project's own checks and simulations, which read the
+# same files and write their own. Each part runs even after an earlier one
+# fails, and the target fails if any did. The command's figures go to
+# runs/signoff.csv, its output to the log below, printed once it ends. The
+# command and the checks get fixed shares of the cores.
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS  := 10
+CHECK_CORES   := 4
 OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative \
                sim-four-state sim-scan-shift sim-mux-switch sim-mux-select sim-negative \
                check-floorplan check-floorplan-negative reports
@@ -303,12 +307,15 @@ OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative
 # The views come first, since the command compares the committed LEF and
 # Liberty with the rebuilt ones.
 signoff: $(BUILD_DIR)/6_final.gds views
-	@failed=""; \
-	signoff run $(CONFIG) -j $(NUM_CORES) -D build=$(BUILD_DIR) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
+	@mkdir -p $(LOGS); failed=""; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --record --out $(SIGNOFF_OUT) \
+	    > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait $$command || failed="signoff$$failed"; \
+	cat $(LOGS)/signoff_run.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
 include checks/checks.mk
