@@ -294,7 +294,8 @@ run.
        4 ps on the last sink. The tree stays a miss in the pending list.
      - own clock skew and insertion script, which now reports each trunk
        buffer and each tap with its sinks, on run r16: miss (insertion
-       502.7 ps, skew 143.8 ps at SS in O1)
+       502.7 ps, skew 143.8 ps at SS in O1); on run r21: insertion 459.0
+       ps (miss), skew 73.7 ps (pass)
    * - 20
      - 69 of the last 77 router violations of run r15 were Rect Only on M4
        and M5, every one on a net of the double-width clock trunk rule.
@@ -346,7 +347,7 @@ run.
        result. The placement is unchanged.
      - ``signoff`` routing, drc and lvs checks on run r16: pass (no router
        violation, no DRC marker outside the stock rules, no short or
-       open)
+       open); the same on run r21
    * - 24
      - Run r14's static drop on VDD was 4.58% against 3%, with the SRAMs
        charged 3 mW above the power that their views already state.
@@ -356,7 +357,8 @@ run.
        then 2.92% on VDD and 1.77% on VSS (estimates). The grid is
        unchanged, and pdngen still reports 109 M4 to M5 vias that it could
        not place at the macros' supply pins.
-     - ``signoff`` power and ir checks on run r14
+     - ``signoff`` power and ir checks on run r14; on run r21: pass
+       (2.94% on VDD, 1.78% on VSS, estimates)
    * - 25
      - Routed setup missed by 36.2 ps in O1 and 1,037 pins were over the
        slew limit at SS, on wires that detoured around the router's
@@ -367,7 +369,8 @@ run.
      - ``signoff`` slack and electrical checks on run r16: miss (setup
        -136.8 ps and 123 pins over the slew limit at SS). Run r16's record
        traces both to the ECO stages: a clock edit and hold repair in one
-       session, and drivers sized on the first routing's parasitics
+       session, and drivers sized on the first routing's parasitics. On
+       run r21 both checks pass (findings 29, 31 and 33)
    * - 26
      - The bound and hold exception from the mode and reset release
        registers to the core mux's synchronizers lies inside one clock, and
@@ -461,6 +464,21 @@ run.
        held (``make -n -o``), lists every stage through
        ``5_18_last_routed`` and the GDS; ``make signoff`` from a clean
        checkout was not run
+   * - 33
+     - After run r20's last ECO one setup path in o1 still missed by 3.7 ps
+       at SS (``u_gfp_encap/out_client[1][0]`` into
+       ``u_just_eng/s4_count[3]``), whose cells were SLVT already except
+       the two scan registers at its ends. Run r19's trial of flavour swaps
+       had made a launch register faster in o1 whose scan output then
+       missed hold in shift, which an o1 session cannot see.
+     - moderate
+     - Two flow stages on the last routes change cell flavours alone, so no
+       wire changes: setup and slew in o1 (registers included, with 10 ps
+       of hold kept at each output), then hold in shift, where a path's
+       launch register may go back to LVT.
+     - ``signoff`` on run r21: setup at SS +1.2 ps in o1, +72.8 ps in o0;
+       hold met in every mode and corner (shift at FF +7.7 ps); the flow's
+       shift session found no path under +5 ps
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

@@ -8,9 +8,9 @@ Prudhoe-MAP integration
 Prudhoe-MAP is delivered as the flat hard block ``prudhoe_map`` on ASAP7,
 with 13 fakeram macros inside. Coordinates below are in the block's own
 frame, with the origin at the lower-left corner of the die and north up
-(R0). The figures come from run r18, the last layout through the whole
-sign-off, except where section 8 gives run r20's; the block is
-not yet signed off (section 8).
+(R0). The figures come from run r21, the layout that the flow builds,
+taken through the whole sign-off; the block misses the specification's
+clock insertion target (section 8).
 
 ======================== ===========================================
 Item                     Value
@@ -35,7 +35,7 @@ specification, section 11.
 ======
 
 The signal pins are placed by interface as the following table gives, read
-from run r18's final database (the same as run r14's). Each pin is 0.084 x
+from run r21's final database (the same as run r14's). Each pin is 0.084 x
 0.024 um on M4 and 0.024 x 0.084 um on M5, and pins stand at least 0.192 um
 apart. The ports and their functions are listed in the Prudhoe-MAP
 interface, section 2.
@@ -111,11 +111,11 @@ Ports           Clock      O1 in / out     O0 in / out     Shift in / out
 The minimum input delay is 0.06 ns on ``ing_*`` and 0 elsewhere, and the
 minimum output delay is 0. In shift every budget is taken on ``scan_clk``.
 Note that the delays count from the clock's mean arrival at the block's
-port registers, not from the clock pin. In run r18 at SS that arrival is
-351.5 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.1 ps for
+port registers, not from the clock pin. In run r21 at SS that arrival is
+351.7 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.0 ps for
 ``hclk``, since each domain's tree is delayed to the core tree's mean
-arrival, and the core clock reaches its registers 385.1 to 458.9 ps after
-the pin at SS and at most 334.4 ps after it at FF. The three asynchronous
+arrival, and the core clock reaches its registers 385.4 to 459.0 ps after
+the pin at SS and at most 334.5 ps after it at FF. The three asynchronous
 resets have no budget and are bounded inside the block (Prudhoe-MAP
 specification, section 2.1).
 
@@ -146,7 +146,7 @@ Scan uses ``test_mode``, ``test_se``, ``scan_clk``, ``test_si[7:0]`` and
 chain inputs and outputs. For shift ``test_mode`` and ``test_se`` are 1,
 the functional clocks are held low, and ``scan_clk`` reaches every scan
 flop. Each chain stays inside one clock domain, so no chain needs a lockup
-latch. The chains of run r18's final database, stitched as in run r14,
+latch. The chains of run r21's final database, stitched as in run r14,
 are listed below. The longest takes 21.3 us to load at 100 MHz.
 
 ===== =========== ======
@@ -183,14 +183,14 @@ VDD  29.16, 79.16          25 to 425, every 50        18
 VSS  4.16, 54.16, 104.16   50 to 400, every 50        24
 ==== ===================== ========================== =====
 
-The power and IR figures below come from the sign-off of run r18 in O1 at
+The power and IR figures below come from the sign-off of run r21 in O1 at
 TT, with the activity of the O1 workload. O0 and shift were not run for
 power. The SRAM power is only what the typical-only fakeram views state
 (the Prudhoe-MAP specification, section 11.4), so every figure here is an
 estimate.
 
 ============================================ =============
-Item, run r18, O1, TT                        Value
+Item, run r21, O1, TT                        Value
 ============================================ =============
 Total                                        83.4 mW
 Macros                                       49.1 mW
@@ -242,14 +242,14 @@ FF     0.77 V, 0 C
 8 Open items
 ============
 
-The block is not signed off. The views in ``views/`` are those of run
-r20, which is run r18's layout with a last ECO on its routes. A sign-off
-run of slack, electrical and parasitics on run r20 finds one miss: setup
-at SS by 3.7 ps in O1 on one endpoint; hold is met in every mode and
-corner, and no pin is over the slew or capacitance limits. The core
-clock's insertion is 459.0 ps against 350 ps at SS. Routing, DRC, LVS,
-clock checks, power and IR drop passed on run r18 and have not been run
-again on run r20; the other figures in these notes are run r18's. Each
-open item stands in the sign-off pending list (``signoff/pending``) with
-its figure and cause, and the views of a later run replace these figures
-once it is signed off.
+The views in ``views/`` are those of run r21. Its whole sign-off run
+passed every check of the sign-off command: setup and hold are met in
+every mode and corner (worst setup +1.2 ps in O1 at SS, worst hold
++4.6 ps in O1 and O0 at FF), and routing, DRC, LVS, the electrical,
+clock, power and IR checks pass. The core clock's insertion is 459.0 ps
+against the specification's 350 ps at SS (334.5 ps at FF), which the
+project's own clock tree check fails; the sign-off command does not judge
+it. A top that balances its clocks against the block should take the
+latencies of section 3. The miss
+stands in the sign-off pending list (``signoff/pending``) with its figure
+and cause.

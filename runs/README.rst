@@ -37,18 +37,20 @@ r17  `r17_tree_trials.rst`_         0a9c30a      clock tree       see record  se
 r18  `r18_final_eco.rst`_           88d0d05      GDS, sign-off    -18.97      -181.00     -7.16      0 edges    0       27,428 with macros (57% util.)
 r19  `r19_vt_swap.rst`_             see record   Vt swap, timing  -13.34      -35.36      -11.42     0 edges    0       r18 layout, 18.42% SLVT
 r20  `r20_last_eco.rst`_            83315f0      GDS, timing      -3.72       -3.72       +4.58      0 edges    0       27,450 with macros (57% util.)
+r21  `r21_vt_release.rst`_          f353f7c      GDS, sign-off    +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
 `r14_views.rst`_. From r16 on, WNS, TNS and hold are sign-off's on the
 extracted final routes, and DRC counts the router's violations as well as
-the deck's. The file ``signoff.csv`` holds the main figures of run r18's
+the deck's. The file ``signoff.csv`` holds the main figures of run r21's
 sign-off. It is written by ``signoff run --record``, which ``make signoff``
 passes. The hold figures of runs r18 and r19 are shift's at FF; o1 and o0
 meet hold. Run r19's and run r20's figures come from a ``signoff run`` of slack,
 electrical and parasitics alone; run r20's hold is o1's and o0's at FF
 (shift's at FF is +7.7 ps), and its DRC column counts the router's
-violations alone, since the deck was not run on it.
+violations alone, since the deck was not run on it. Run r21's hold is
+o1's and o0's at FF as well (shift's at FF is +7.7 ps).
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -70,4 +72,5 @@ violations alone, since the deck was not run on it.
 .. _r18_final_eco.rst: r18_final_eco.rst
 .. _r19_vt_swap.rst: r19_vt_swap.rst
 .. _r20_last_eco.rst: r20_last_eco.rst
+.. _r21_vt_release.rst: r21_vt_release.rst
 .. _r14_views.rst: r14_views.rst

@@ -4,47 +4,47 @@ Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices o
 
 <img src="runs/images/r20_units.png" alt="Units of run r20's layout, with the macros and the core clock trunk">
 
-The picture shows run r20's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. The routing layers are in `runs/images/r20_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows run r20's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. It is run r21's layout as well, since run r21 changes only the flavour of 57 cells. The routing layers are in `runs/images/r20_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below). Run r18 is the last layout taken through the whole `signoff run` with `--record` (commit 88d0d05, in `o1`, `o0` and `shift` at SS, TT and FF, beside the own checks that read the layout). The flow at this commit builds run r20, which is run r18's layout with a last ECO on its routes: slew, setup and hold repairs in O1, O0 and `shift` with margins, and a routing of only the changed nets among the wires in place ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)). Run r20 has been through `signoff run --only slack,electrical,parasitics` (commit 83315f0) and the clock tree, Vt share and utilization checks, not yet through the whole `signoff run`. The block is **not signed off**. On run r20:
+The RTL is frozen (see below). The flow at this commit builds run r21 ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)): run r18's placement and clock tree, with the ECO on its routes (run r18), a last ECO of slew, setup and hold with a routing of only the changed nets among the wires in place (run r20, [runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and threshold-voltage swaps that change no wire (stages `5_19_vt_o1` and `5_20_vt_shift`). Run r21 went through `make signoff` (the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF, beside every own check and simulation) at commit f353f7c. Every check of the command passed; its verdict was SIGNOFF FAIL on one item alone, the pending row of run r20's setup miss, under which nothing failed any more, and the row has since been removed. On run r21:
 
-- setup at SS misses by 3.7 ps in O1 on 1 of 26,367 endpoints (`u_gfp_encap` across the block into `u_just_eng`); O0 meets setup; hold is met in every mode and corner, `shift` included (worst +4.6 ps);
-- every item of the electrical check passes (20 of 20): no pin over the slew or capacitance limits, and the clock ports are buffered;
-- the core clock's insertion is 459.0 ps against 350 ps at SS (the tree is run r18's).
+- setup is met in every mode and corner (worst +1.2 ps in O1 at SS), and so is hold (worst +4.6 ps in O1 and O0 at FF, +7.7 ps in `shift` at FF);
+- routing, DRC, LVS, the electrical, clock, power and IR checks, the benches, coverage, mutants and the gate-level benches pass;
+- the core clock's insertion is 459.0 ps against the specification's 350 ps at SS in O1 and O0 (334.5 ps at FF), which the own check `make check-clock-tree` fails; the sign-off command does not judge it. It stands in [signoff/pending](signoff/pending) as the project's own row, with its figure and cause.
 
-Each miss stands in [signoff/pending](signoff/pending) with its figure and cause. Against run r18, run r20 takes setup from -19.0 ps on 25 endpoints to -3.7 ps on one, hold in `shift` from -7.2 ps to +7.7 ps, and the slew misses from 49 pins to none. The other checks (routing, DRC, LVS, clocks, power, IR drop, the benches) passed on run r18 and were not run again on run r20. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage). A trial of threshold-voltage swaps on run r18's routes (run r19, [runs/r19_vt_swap.rst](runs/r19_vt_swap.rst), `make vt-trial`) is not part of the flow.
+The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. Release 1.0 is not stated yet: its run, `make signoff` from a clean checkout of this content, follows, and its record goes to section 5 of the run r21 record.
 
-The following table gives the targets against the measured results. Runs r10 to r18 use the frozen RTL of commit e7aef33, run r14 the flow of commit 49caf5d with `ROUTE_ITERATIONS=3`, run r16 the flow of commit eb1c880, unchanged at commit d0e146a, where `make signoff` ran on it, run r18 the flow of commit 88d0d05, where the `signoff run` and the own checks that read the layout ran on it, and run r20 the flow of commit 83315f0, where `signoff run --only slack,electrical,parasitics`, `make check-clock-tree`, `check-vt-share` and `check-utilization` ran on it.
+The following table gives the targets against the measured results. Runs r10 to r21 use the frozen RTL of commit e7aef33. Run r21's figures come from `make signoff` at commit f353f7c, whose flow (commit 0625686) builds it; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `signoff run`, r18, 88d0d05 |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff run`, r18, 88d0d05 |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `signoff run`, r18, 88d0d05 |
-| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `signoff run`, r18, 88d0d05 |
-| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `signoff run`, r18, 88d0d05 |
-| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `signoff run`, r18, 88d0d05 |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `make signoff`, r21, f353f7c |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `make signoff`, r21, f353f7c |
+| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `make signoff`, r21, f353f7c |
+| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `make signoff`, r21, f353f7c |
+| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r21, f353f7c |
+| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r21, f353f7c |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
-| Setup, routed, O1 and O0 at SS | met | O1 -3.7 ps (1 of 26,367 endpoints), from `u_gfp_encap` across the block into `u_just_eng`; O0 +72.8 ps; estimate (r18: -19.0 ps on 25 endpoints, r16: -136.8 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
-| Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
-| Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +17.8 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
-| Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `signoff run --only slack,electrical,parasitics`, r20, 83315f0 |
-| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS, 62.7 ps at FF, in O1 and O0 (r18: 73.8 ps at SS; r16: 143.8 ps) | `make check-clock-tree`, r20, 83315f0 |
-| Core clock insertion, O1 and O0 | at most 350 ps | 459.0 ps in O1 and O0 at SS, 334.5 and 334.4 ps at FF (r18: 458.9 ps; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree`, r20, 83315f0; r17 |
-| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 29.0 ps (`pkt_clk`, 64 ps allowed) and 16.7 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `signoff run`, r18, 88d0d05 |
-| SLVT share of cells | at most 28% | 18.30% of 84,986 cells (r18: 18.15% of 84,717) | `make check-vt-share`, r20, 83315f0 |
-| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5655 final (r18: 0.5651) | `make check-utilization`, r20, 83315f0 |
-| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `signoff run`, r18, 88d0d05 |
-| Detailed routing | no violation | r20: none after seven passes of the routing of the changed nets (the router's own count; the `routing` check was not run); r18: none after twelve passes, no short, no open | flow log, r20, d5eaeec; `signoff run`, r18, 88d0d05 |
-| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `signoff run`, r18, 88d0d05 |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, bench passes, 8 seeds | `make sim-mux-switch`, ec326ee (RTL and benches as at e7aef33); `make signoff`, d0e146a |
-| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, d0e146a (counts from `make sim-mux-select`, 6824dae) |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r20 and committed (the LEF is unchanged from run r18); the `rebuilt` comparison was not run on them (r18: 7 of 7) | `make views`, r20, 83315f0; `signoff run`, r18, 88d0d05 |
-| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make sim-scan-shift`, r18, 88d0d05 |
-| Four-state reset simulation | no control output unknown | pass | `make signoff`, d0e146a |
+| Setup, routed, O1 and O0 at SS | met | O1 +1.2 ps (a scan input of the core mux's `enable_a`); O0 +72.8 ps; estimate (r20: -3.7 ps on 1 endpoint, r18: -19.0 ps on 25, r16: -136.8 ps) | `make signoff`, r21, f353f7c |
+| Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `make signoff`, r21, f353f7c |
+| Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +16.3 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `make signoff`, r21, f353f7c |
+| Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `make signoff`, r21, f353f7c |
+| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS, 62.7 ps at FF, in O1 and O0 (r18: 73.8 ps at SS; r16: 143.8 ps) | `make check-clock-tree` in `make signoff`, r21, f353f7c |
+| Core clock insertion, O1 and O0 | at most 350 ps | **missed**: 459.0 ps in O1 and O0 at SS, 334.5 and 334.4 ps at FF (r18: 458.9 ps; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree` in `make signoff`, r21, f353f7c; r17 |
+| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 28.4 ps (`pkt_clk`, 64 ps allowed) and 16.4 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `make signoff`, r21, f353f7c |
+| SLVT share of cells | at most 28% | 18.37% of 84,986 cells (r20: 18.30%) | `make check-vt-share` in `make signoff`, r21, f353f7c |
+| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5655 final | `make check-utilization` in `make signoff`, r21, f353f7c |
+| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `make signoff`, r21, f353f7c |
+| Detailed routing | no violation | no violation, short or open; 1,148,341 um of wire, 1,170,679 vias | `make signoff`, r21, f353f7c |
+| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `make signoff`, r21, f353f7c |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, no packet lost or cut, bench passes, 8 seeds | `make signoff`, r21, f353f7c |
+| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, r21, f353f7c |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r21 and committed (LEF and Liberty byte-identical to run r20's); the `rebuilt` check passes (7 of 7) | `make signoff`, r21, f353f7c |
+| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r21, f353f7c |
+| Four-state reset simulation | no control output unknown | pass | `make signoff`, r21, f353f7c |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 3fe037d |
 
 In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit.
@@ -77,8 +77,8 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, quarters and taps, the domain, port and far group trees, then repair at SS and FF in O1 and O0 |
 | `make route` | global routing with repair and antennas, then a first detailed routing of one pass (`ROUTE_ITERATIONS`, the last pass, 0 by default), whose wires serve the ECO's extraction |
-| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times). Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
-| `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on the last routes, which change no wire, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
+| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times). Last come threshold-voltage swaps that change no wire (`flow/scripts/vt_swap.tcl`): the cells of `o1` paths under +10 ps at SS and the drivers of pins over 300 ps go from LVT to SLVT, and then the cells of `shift` paths under +5 ps of hold at FF, launch registers included, from SLVT to LVT. Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
+| `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on run r18's routes, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
 | `make sim-four-state sim-scan-shift sim-mux-switch sim-mux-select` | own simulations |
@@ -93,7 +93,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make signoff` | every stage to GDS, the views, the whole `signoff run`, every own check and simulation, and the timing reports |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). The committed files in `views/` are those of run r20, whose layout the flow of this commit builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). The committed files in `views/` are those of run r21, whose layout the flow of this commit builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
@@ -107,5 +107,5 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `flow/` | ORFS synthesis settings and the Tcl stages |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | LEF abstract and Liberty models of the layout that the flow builds (run r20), generated by `make views` |
+| `views/` | LEF abstract and Liberty models of the layout that the flow builds (run r21), generated by `make views` |
 | `runs/` | table of runs, run records and layout pictures |
