@@ -45,7 +45,11 @@ ORFS_REPORT := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(RTL_DIR)))
+# The stamp names the RTL relative to the checkout, so that a checkout in
+# another folder that shares the build folder finds synthesis up to date
+# when the RTL's content is the same.
+RTL_STAMP    = $(patsubst $(CURDIR)/%,%,$(RTL_FILES))
+$(eval $(call stamp,synth,$(RTL_STAMP) flow/config.mk,$(DONT_USE) $(patsubst $(CURDIR)/%,%,$(RTL_DIR))))
 
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
