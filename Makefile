@@ -75,11 +75,21 @@ unmatched    = grep -E '$(UNMATCHED)' $(1) | grep -v 'STA-1111'
 # Each stage runs one script on the last stage's database, whose stage name
 # it gets in STAGE_INPUT. Stages that time the design also take the
 # constraints into their stamp.
+# Some stages' results depend on the thread count: on run r21's inputs the
+# detailed placement (3_4_repaired) came out the same at 8 and 10 threads
+# and otherwise at 12 and 14, and the tree (4_1_cts) otherwise at 8 and 10
+# than at 12. Those two are pinned to the counts that rebuild the run of
+# record; the other stages take NUM_CORES, and whether their results
+# depend on it was not tried.
+STAGE_THREADS_3_4_repaired := 10
+STAGE_THREADS_4_1_cts      := 12
+
 define stage
 $(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4),$(5)))
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS) $(REPORTS)
-	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) $(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
+	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) openroad -exit -no_init -threads $(or $(STAGE_THREADS_$(1)),$(NUM_CORES)) \
+	    flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 	! $(call unmatched,$(LOGS)/$(1).log)
 endef
 

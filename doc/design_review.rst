@@ -479,6 +479,21 @@ run.
      - ``signoff`` on run r21: setup at SS +1.2 ps in o1, +72.8 ps in o0;
        hold met in every mode and corner (shift at FF +7.7 ps); the flow's
        shift session found no path under +5 ps
+   * - 34
+     - The synthesis stamp hashed the RTL under the checkout's absolute
+       path, so ``make signoff`` from a clean checkout in another folder
+       that shares the build folder began synthesis again, and a netlist
+       that names other source paths changes every later stage's stamp.
+       Rebuilding the placement stages by hand then showed that the
+       detailed placement and the tree depend on the thread count.
+     - moderate
+     - The synthesis stamp names the RTL relative to the checkout. The
+       detailed placement runs on 10 threads and the tree stage on 12, the
+       counts with which their stamps' successors matched; the other
+       stages still take ``NUM_CORES``.
+     - the stamps of every stage recomputed from a clone of the
+       repository in another folder match those of the build folder; the
+       release run of run r21
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

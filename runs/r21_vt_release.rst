@@ -157,6 +157,23 @@ packet lost or cut (520 received in each seed).
 5 Release run
 =============
 
+A first start of the release run from a clone in another folder, sharing
+the build folder, began synthesis again: the synthesis stamp hashed the
+RTL under the checkout's absolute path. It was stopped before it wrote
+the netlist, and the stamp now names the RTL relative to the checkout
+(commit 75c189d). A check of the stamps from the clone that followed
+used an empty stamp folder, and so rebuilt synthesis and the stages up
+to ``4_1_cts`` into the shared build folder before it was stopped; the
+later stages were not touched. The netlist and the stages up to
+``3_1_scan`` were restored from an earlier build folder of the same
+inputs, and ``3_2_global`` to ``4_1_cts`` built again from them, each
+kept only where the next stage's stamp, recomputed, equalled its value
+before the mishap. ``3_2_global`` and ``3_3_stitched`` matched at 12
+threads, ``3_4_repaired`` at 8 and 10 but not at 12 and 14, and
+``4_1_cts`` at 12 but not at 8 and 10 (``3_5_placed`` came from an
+earlier folder). Every stamp of the build folder then matched, and the
+Makefile now pins those two stages' thread counts.
+
 The release run is ``make signoff`` from a clean checkout of the commit
 that adds this record, with the pending list that it holds; its verdict
 and figures are added here once it has ended.
