@@ -312,6 +312,9 @@ bench:
 # runs/signoff.csv, its output to the log below, printed once it ends. The
 # command and the checks get fixed shares of the cores.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
+# be open
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := 10
 CHECK_CORES   := 4
 OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative \
@@ -322,7 +325,7 @@ OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative
 # Liberty with the rebuilt ones.
 signoff: $(BUILD_DIR)/6_final.gds views
 	@mkdir -p $(LOGS); failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --record --out $(SIGNOFF_OUT) \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
 	    > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) $$check || failed="$$failed $$check"; \
