@@ -19,7 +19,7 @@ export BUILD_DIR NUM_CORES
 OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route eco vt-trial final gds report image image-routed image-units check-stage early check-floorplan check-floorplan-negative bench signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco vt-trial final gds report image image-routed image-units check-stage early check-floorplan check-floorplan-negative bench signoff release ci clean FORCE
 all: report
 
 # -----------------------------------------------------------------------------
@@ -312,9 +312,6 @@ bench:
 # runs/signoff.csv, its output to the log below, printed once it ends. The
 # command and the checks get fixed shares of the cores.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
-# be open
-SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := 10
 CHECK_CORES   := 4
 OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative \
@@ -325,7 +322,7 @@ OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative
 # Liberty with the rebuilt ones.
 signoff: $(BUILD_DIR)/6_final.gds views
 	@mkdir -p $(LOGS); failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --record --out $(SIGNOFF_OUT) \
 	    > $(LOGS)/signoff_run.log 2>&1 & command=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) $$check || failed="$$failed $$check"; \
@@ -334,6 +331,13 @@ signoff: $(BUILD_DIR)/6_final.gds views
 	cat $(LOGS)/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# The release bars, under which nothing may be open. The command compares
+# the figures with runs/signoff.csv, which a make signoff wrote, and takes
+# --record in a run of its own only.
+RELEASE_OUT ?= build/signoff/$(DESIGN)_release
+release: $(BUILD_DIR)/6_final.gds views
+	signoff run $(CONFIG) -j $(NUM_CORES) -D build=$(BUILD_DIR) --release --out $(RELEASE_OUT)
 
 include checks/checks.mk
 include verify/verify.mk
