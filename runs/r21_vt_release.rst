@@ -174,9 +174,25 @@ threads, ``3_4_repaired`` at 8 and 10 but not at 12 and 14, and
 earlier folder). Every stamp of the build folder then matched, and the
 Makefile now pins those two stages' thread counts.
 
-The release run is ``make signoff`` from a clean checkout of the commit
-that adds this record, with the pending list that it holds; its verdict
-and figures are added here once it has ended.
+The release run then ran in two parts, each from a clone of the
+repository in another folder, sharing the build folder, whose 34 stamps
+all matched those of the build folder (recomputed from the clone's
+Makefile without running make), so that no stage ran again.
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit f67b80a (12:04 to
+13:04) rebuilt the views (their scripts' dates were the clone's), ran
+every own check and simulation with the figures of section 4 unchanged
+(``check-clock-tree`` fails on the insertion alone; the timing reports'
+summary is the same to the last digit; mux switch 8 seeds at 471 ps;
+scan shift 8 chains and 12,602 flops), but the command stopped at once:
+``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``. The command takes ``--release`` only in a run
+of its own, which compares the figures with ``runs/signoff.csv`` as
+``make signoff`` wrote it in section 3. The Makefile now has ``make
+release`` for that run (commit dee1ad6).
+
+``signoff run --release`` at commit dee1ad6, from a clean clone sharing
+the build folder, 14 jobs, had passed each of the 25 checks that had ended by this commit (slack, electrical, drc, lvs, power and ir among them; lock not applicable in the clone), while the rtl, routing, goals and record checks were still to come.
 
 6 Not run
 =========

@@ -14,7 +14,7 @@ The RTL is frozen (see below). The flow at this commit builds run r21 ([runs/r21
 - routing, DRC, LVS, the electrical, clock, power and IR checks, the benches, coverage, mutants and the gate-level benches pass;
 - the core clock's insertion is 459.0 ps against the specification's 350 ps at SS in O1 and O0 (334.5 ps at FF), which the own check `make check-clock-tree` fails; the sign-off command does not judge it. It stands in [signoff/pending](signoff/pending) as the project's own row, with its figure and cause.
 
-The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. Release 1.0 is not stated yet: its run, `make signoff` from a clean checkout of this content, follows, and its record goes to section 5 of the run r21 record.
+The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. Release 1.0 is not made yet: its run, `signoff run --release` (what `make release` runs) from a clean clone of commit dee1ad6, sharing the build folder, had passed each of the 25 checks that had ended by this commit (slack, electrical, drc, lvs, power and ir among them; lock not applicable in the clone), while the rtl, routing, goals and record checks were still to come. The own checks and simulations ran once more from a clone of commit f67b80a and gave the figures of the table unchanged ([runs/r21_vt_release.rst](runs/r21_vt_release.rst), section 5).
 
 The following table gives the targets against the measured results. Runs r10 to r21 use the frozen RTL of commit e7aef33. Run r21's figures come from `make signoff` at commit f353f7c, whose flow (commit 0625686) builds it; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
 
@@ -77,7 +77,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, quarters and taps, the domain, port and far group trees, then repair at SS and FF in O1 and O0 |
 | `make route` | global routing with repair and antennas, then a first detailed routing of one pass (`ROUTE_ITERATIONS`, the last pass, 0 by default), whose wires serve the ECO's extraction |
-| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times). Last come threshold-voltage swaps that change no wire (`flow/scripts/vt_swap.tcl`): the cells of `o1` paths under +10 ps at SS and the drivers of pins over 300 ps go from LVT to SLVT, and then the cells of `shift` paths under +5 ps of hold at FF, launch registers included, from SLVT to LVT. Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count |
+| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers and long clock nets in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times). Last come threshold-voltage swaps that change no wire (`flow/scripts/vt_swap.tcl`): the cells of `o1` paths under +10 ps at SS and the drivers of pins over 300 ps go from LVT to SLVT, and then the cells of `shift` paths under +5 ps of hold at FF, launch registers included, from SLVT to LVT. Every routing runs on 12 threads whatever `NUM_CORES` says, since the router repeats exactly only at one thread count; the detailed placement runs on 10 threads and the tree stage on 12 for the same reason, and the other stages take `NUM_CORES` |
 | `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on run r18's routes, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
@@ -91,7 +91,8 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make signoff` | every stage to GDS, the views, the whole `signoff run`, every own check and simulation, and the timing reports |
+| `make signoff` | every stage to GDS, the views, the whole `signoff run` with `--record`, and beside it every own check and simulation and the timing reports |
+| `make release` | `signoff run --release` on the final layout: the release bars, with the figures compared with `runs/signoff.csv` |
 
 `make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). The committed files in `views/` are those of run r21, whose layout the flow of this commit builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
