@@ -16,7 +16,9 @@ CONFIG      := signoff/$(DESIGN).toml
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR NUM_CORES
 
-OPENROAD    := openroad -exit -no_init -threads $(NUM_CORES)
+# OpenROAD at a given thread count, and at NUM_CORES
+openroad_at  = openroad -exit -no_init -threads $(1)
+OPENROAD    := $(call openroad_at,$(NUM_CORES))
 SDC_FILES   := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place cts route eco vt-trial final gds report image image-routed image-units check-stage early check-floorplan check-floorplan-negative bench signoff release ci clean FORCE
@@ -28,10 +30,13 @@ all: report
 
 # A stamp holds the hash of a stage's inputs and settings. It is rewritten only
 # when that hash changes, so a stage reruns on new content, never on new dates.
+# Paths enter the hash relative to the checkout, so that a checkout in another
+# folder that shares the build folder finds the same stamps.
+relative     = $(patsubst $(CURDIR)/%,%,$(1))
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(call relative,$(2)); echo '$(call relative,$(3))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -45,11 +50,7 @@ ORFS_REPORT := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
 
-# The stamp names the RTL relative to the checkout, so that a checkout in
-# another folder that shares the build folder finds synthesis up to date
-# when the RTL's content is the same.
-RTL_STAMP    = $(patsubst $(CURDIR)/%,%,$(RTL_FILES))
-$(eval $(call stamp,synth,$(RTL_STAMP) flow/config.mk,$(DONT_USE) $(patsubst $(CURDIR)/%,%,$(RTL_DIR))))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(RTL_DIR)))
 
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -88,7 +89,7 @@ define stage
 $(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4),$(5)))
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS) $(REPORTS)
-	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) openroad -exit -no_init -threads $(or $(STAGE_THREADS_$(1)),$(NUM_CORES)) \
+	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) $(call openroad_at,$(or $(STAGE_THREADS_$(1)),$(NUM_CORES))) \
 	    flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 	! $(call unmatched,$(LOGS)/$(1).log)
 endef
