@@ -79,17 +79,74 @@ unmatched    = grep -E '$(UNMATCHED)' $(1) | grep -v 'STA-1111'
 # Some stages' results depend on the thread count: on run r21's inputs the
 # detailed placement (3_4_repaired) came out the same at 8 and 10 threads
 # and otherwise at 12 and 14, and the tree (4_1_cts) otherwise at 8 and 10
-# than at 12. Those two are pinned to the counts that rebuild the run of
-# record; the other stages take NUM_CORES, and whether their results
-# depend on it was not tried.
-STAGE_THREADS_3_4_repaired := 10
-STAGE_THREADS_4_1_cts      := 12
+# than at 12. So every stage and extraction runs on the count with which
+# its database in the run of record was built, as its log gives it, and
+# NUM_CORES sizes only synthesis, the checks, the views and the reports.
+# A stage without a count stops the build, and the count is part of the
+# stage's stamp, so a new count builds the stage again. The detailed router
+# itself runs on ROUTE_THREADS (below) within its stage.
+stage_openroad = $(call openroad_at,$(or $(STAGE_THREADS_$(1)),$(error no thread count for stage $(1))))
+
+# Floorplan and placement
+STAGE_THREADS_2_1_floorplan             := 14
+STAGE_THREADS_2_2_pins                  := 14
+STAGE_THREADS_2_3_pdn                   := 14
+STAGE_THREADS_3_1_scan                  := 14
+STAGE_THREADS_3_2_global                := 12
+STAGE_THREADS_3_3_stitched              := 12
+STAGE_THREADS_3_4_repaired              := 10
+STAGE_THREADS_3_5_placed                := 8
+
+# Clock tree and first routing
+STAGE_THREADS_4_1_cts                   := 12
+STAGE_THREADS_4_2_repaired_o1           := 8
+STAGE_THREADS_4_3_repaired_o0           := 8
+STAGE_THREADS_5_1_grouted               := 8
+STAGE_THREADS_5_2_routed                := 8
+STAGE_THREADS_5_2_routed_extract        := 8
+
+# First ECO
+STAGE_THREADS_5_3_eco_o1                := 8
+STAGE_THREADS_5_3_eco_o1_extract        := 8
+STAGE_THREADS_5_4_eco_shift             := 8
+STAGE_THREADS_5_4_eco_shift_extract     := 8
+STAGE_THREADS_5_5_eco_o0                := 8
+STAGE_THREADS_5_6_eco_routed            := 8
+STAGE_THREADS_5_6_eco_routed_extract    := 4
+
+# ECO on the final routes
+STAGE_THREADS_5_7_eco_clock             := 4
+STAGE_THREADS_5_8_clock_routed          := 4
+STAGE_THREADS_5_8_clock_routed_extract  := 4
+STAGE_THREADS_5_9_fix_o1                := 4
+STAGE_THREADS_5_9_fix_o1_extract        := 4
+STAGE_THREADS_5_10_fix_o0               := 4
+STAGE_THREADS_5_10_fix_o0_extract       := 4
+STAGE_THREADS_5_11_fix_shift            := 4
+STAGE_THREADS_5_12_fix_routed           := 8
+STAGE_THREADS_5_12_fix_routed_extract   := 4
+
+# Last repairs, swaps and finish
+STAGE_THREADS_5_15_last_o1              := 8
+STAGE_THREADS_5_15_last_o1_extract      := 8
+STAGE_THREADS_5_16_last_o0              := 8
+STAGE_THREADS_5_16_last_o0_extract      := 8
+STAGE_THREADS_5_17_last_shift           := 8
+STAGE_THREADS_5_18_last_routed          := 12
+STAGE_THREADS_5_18_last_routed_extract  := 8
+STAGE_THREADS_5_19_vt_o1                := 8
+STAGE_THREADS_5_20_vt_shift             := 8
+STAGE_THREADS_6_final                   := 12
+
+# Trial stages outside the flow (run r19)
+STAGE_THREADS_5_13_vt_shift             := 8
+STAGE_THREADS_5_14_vt_o1                := 4
 
 define stage
-$(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4),$(5)))
+$(eval $(call stamp,$(1),$(2) flow/scripts/setup.tcl flow/scripts/$(3).tcl $(4),$(5) threads $(STAGE_THREADS_$(1))))
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS) $(REPORTS)
-	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) $(call openroad_at,$(or $(STAGE_THREADS_$(1)),$(NUM_CORES))) \
+	STAGE_INPUT=$(basename $(notdir $(firstword $(2)))) $(call stage_openroad,$(1)) \
 	    flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log
 	! $(call unmatched,$(LOGS)/$(1).log)
 endef
@@ -118,9 +175,9 @@ place: $(BUILD_DIR)/3_5_placed.odb
 
 # The repair stages run one script once for each mode, named in REPAIR_STAGES
 define repair
-$(eval $(call stamp,$(3),$(4) flow/scripts/setup.tcl flow/scripts/modes.tcl flow/scripts/$(1).tcl flow/scripts/clock_cells.tcl $(5) $(SDC_FILES),$(6)))
+$(eval $(call stamp,$(3),$(4) flow/scripts/setup.tcl flow/scripts/modes.tcl flow/scripts/$(1).tcl flow/scripts/clock_cells.tcl $(5) $(SDC_FILES),$(6) threads $(STAGE_THREADS_$(3))))
 $(BUILD_DIR)/$(3).odb: $(STAMPS)/$(3).sha $(7)
-	REPAIR_STAGES="$(2) $(basename $(notdir $(4))) $(3)" STAGE_SPEF=$(basename $(notdir $(7))) $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log
+	REPAIR_STAGES="$(2) $(basename $(notdir $(4))) $(3)" STAGE_SPEF=$(basename $(notdir $(7))) $(call stage_openroad,$(3)) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log
 	! $(call unmatched,$(LOGS)/$(3).log)
 endef
 
@@ -141,9 +198,9 @@ ROUTE_THREADS        := 12
 export ROUTE_THREADS
 
 define route
-$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/detail_route.tcl,$(3) $(ROUTE_THREADS)))
+$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/detail_route.tcl,$(3) $(ROUTE_THREADS) threads $(STAGE_THREADS_$(2))))
 $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
-	ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOGS)/$(2).log
+	ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" $(call stage_openroad,$(2)) flow/scripts/detail_route.tcl 2>&1 | tee $(LOGS)/$(2).log
 	! $(call unmatched,$(LOGS)/$(2).log)
 endef
 
@@ -172,13 +229,13 @@ CLOCK_ROUTE_ITERATIONS ?= 0
 # their nets lose their wires in the next attempt, and the stage is tried
 # up to four times.
 define eco_route
-$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl,$(3) $(ROUTE_THREADS)))
+$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl,$(3) $(ROUTE_THREADS) threads $(STAGE_THREADS_$(2))))
 $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
 	mkdir -p $(LOGS)
 	touch $(LOGS)/$(2).blocked
 	for attempt in 1 2 3 4; do \
 	    ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" BLOCKED_PINS=$(LOGS)/$(2).blocked \
-	        $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/$(2).log && break; \
+	        $(call stage_openroad,$(2)) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/$(2).log && break; \
 	    known=$$$$(sort -u $(LOGS)/$(2).blocked | wc -l); \
 	    grep -oE 'DRT-1231\] Pin [^ ]+' $(LOGS)/$(2).log | cut -d' ' -f3 >> $(LOGS)/$(2).blocked; \
 	    test $$$$(sort -u $(LOGS)/$(2).blocked | wc -l) -gt $$$$known; \
@@ -227,7 +284,7 @@ vt-trial: $(BUILD_DIR)/5_14_vt_o1.odb
 # Parasitics of the routed stages that the ECO runs read
 $(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed 5_15_last_o1 5_16_last_o0 5_18_last_routed,$(eval \
 $(BUILD_DIR)/$(stage).spef: $(BUILD_DIR)/$(stage).odb ; \
-	EXTRACT_STAGE=$(stage) $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
+	EXTRACT_STAGE=$(stage) $$(call stage_openroad,$(stage)_extract) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
 
 eco: $(BUILD_DIR)/5_20_vt_shift.odb
 

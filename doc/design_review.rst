@@ -487,13 +487,18 @@ run.
        Rebuilding the placement stages by hand then showed that the
        detailed placement and the tree depend on the thread count.
      - moderate
-     - The synthesis stamp names the RTL relative to the checkout. The
-       detailed placement runs on 10 threads and the tree stage on 12, the
-       counts with which their stamps' successors matched; the other
-       stages still take ``NUM_CORES``.
+     - The synthesis stamp names the RTL relative to the checkout. Every
+       stage and extraction runs on the thread count with which the run of
+       record built its database, as the stage logs give it (the detailed
+       placement on 10 threads and the tree stage on 12, the counts with
+       which their successors' stamps matched); the count is part of the
+       stage's stamp, and a stage without one stops the build.
      - the stamps of every stage recomputed from a clone of the
-       repository in another folder match those of the build folder; the
-       release run of run r21
+       repository in another folder matched those of the build folder
+       (before the counts entered the stamps); ``3_5_placed`` built again
+       at 4 and 8 threads from run r21's detailed placement equalled run
+       r21's database; a rebuild from an empty build folder (run r22) is
+       the test of the whole flow
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.
