@@ -70,7 +70,12 @@ foreach library $libraries {
 # delays, so the timer's search for a common period finds none
 suppress_message STA 1010
 
+# The parasitics go in ahead of the constraints, since the port budgets
+# count from the register nearest the mean clock arrival, and again after
+# them, since the timer keeps a net's reduced model once the constraints
+# have asked for an arrival and a later port load would not reach it.
 read_db $database
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $spef
