@@ -227,12 +227,16 @@ CLOCK_ROUTE_ITERATIONS ?= 0
 # The one-pass clock routing keeps the wires in place. Where the router
 # stops on DRT-1231 there, the pins are collected in a list beside the log,
 # their nets lose their wires in the next attempt, and the stage is tried
-# up to four times.
+# up to four times. The list starts from the pins on which the run of
+# record's attempts stopped (flow/access_pins, from the router's messages
+# in runs r18 and r20), so that a rebuild draws at once what that run's
+# last attempt drew, rather than repeating the stopped attempts (about
+# 25 minutes in the clock routing and 2 h 10 min in the last routing).
 define eco_route
-$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl,$(3) $(ROUTE_THREADS) threads $(STAGE_THREADS_$(2))))
+$(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/eco_route.tcl $(4),$(3) $(ROUTE_THREADS) threads $(STAGE_THREADS_$(2))))
 $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
 	mkdir -p $(LOGS)
-	touch $(LOGS)/$(2).blocked
+	cp $(4) $(LOGS)/$(2).blocked
 	for attempt in 1 2 3 4; do \
 	    ROUTE_STAGES="$(basename $(notdir $(1))) $(2) $(3)" BLOCKED_PINS=$(LOGS)/$(2).blocked \
 	        $(call stage_openroad,$(2)) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/$(2).log && break; \
@@ -246,7 +250,7 @@ endef
 
 FIX_SCRIPTS := flow/scripts/eco_procs.tcl
 $(eval $(call repair,eco_clock,o1,5_7_eco_clock,$(BUILD_DIR)/5_6_eco_routed.odb,$(FIX_SCRIPTS) flow/scripts/clock_procs.tcl,,$(BUILD_DIR)/5_6_eco_routed.spef))
-$(eval $(call eco_route,$(BUILD_DIR)/5_7_eco_clock.odb,5_8_clock_routed,$(CLOCK_ROUTE_ITERATIONS)))
+$(eval $(call eco_route,$(BUILD_DIR)/5_7_eco_clock.odb,5_8_clock_routed,$(CLOCK_ROUTE_ITERATIONS),flow/access_pins/5_8_clock_routed.txt))
 $(eval $(call repair,eco_final,o1,5_9_fix_o1,$(BUILD_DIR)/5_8_clock_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_8_clock_routed.spef))
 $(eval $(call repair,eco_final,o0,5_10_fix_o0,$(BUILD_DIR)/5_9_fix_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_9_fix_o1.spef))
 $(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_10_fix_o0.spef))
@@ -262,7 +266,7 @@ LAST_SCRIPTS := $(FIX_SCRIPTS) flow/scripts/eco_session.tcl
 $(eval $(call repair,eco_last,o1,5_15_last_o1,$(BUILD_DIR)/5_12_fix_routed.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_12_fix_routed.spef))
 $(eval $(call repair,eco_last,o0,5_16_last_o0,$(BUILD_DIR)/5_15_last_o1.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_15_last_o1.spef))
 $(eval $(call repair,eco_last,shift,5_17_last_shift,$(BUILD_DIR)/5_16_last_o0.odb,$(LAST_SCRIPTS),,$(BUILD_DIR)/5_16_last_o0.spef))
-$(eval $(call eco_route,$(BUILD_DIR)/5_17_last_shift.odb,5_18_last_routed,$(LAST_ROUTE_ITERATIONS)))
+$(eval $(call eco_route,$(BUILD_DIR)/5_17_last_shift.odb,5_18_last_routed,$(LAST_ROUTE_ITERATIONS),flow/access_pins/5_18_last_routed.txt))
 
 # Threshold-voltage swaps on the last routes (run r21), which change no
 # wire: setup and slew in o1, then hold in shift, where a launch register
