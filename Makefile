@@ -52,6 +52,10 @@ RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk,$(DONT_USE) $(RTL_DIR)))
 
+# The netlist names the RTL files in its source attributes and in the
+# names of the wires that hold a function's result, by the path that yosys
+# read them from; it names them relative to the checkout, so that every
+# checkout builds the same netlist and the same databases after it.
 synth: $(BUILD_DIR)/1_synth.v
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
@@ -61,7 +65,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
 	    RTL_DIR=$(RTL_DIR) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
 	    DONT_USE_CELLS='$(DONT_USE)' $(ORFS_RESULT)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_REPORT)/synth_stat.txt $(REPORTS)/synth_stat.txt
-	cp $(ORFS_RESULT)/1_2_yosys.v $@
+	sed 's#$(RTL_DIR)/#$(call relative,$(RTL_DIR))/#g' $(ORFS_RESULT)/1_2_yosys.v > $@
 
 # -----------------------------------------------------------------------------
 # Floorplan, pins and power grid

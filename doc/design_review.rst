@@ -485,11 +485,16 @@ run.
        that shares the build folder began synthesis again, and a netlist
        that names other source paths changes every later stage's stamp.
        Rebuilding the placement stages by hand then showed that the
-       detailed placement and the tree depend on the thread count.
+       detailed placement and the tree depend on the thread count. The
+       netlist itself named the RTL by its absolute path, in its source
+       attributes and in 128 wire names of the GFP encapsulator (a
+       function's result), so two checkouts built databases that differ
+       in those names.
      - moderate
-     - The synthesis stamp names the RTL relative to the checkout. Every
-       stage and extraction runs on the thread count with which the run of
-       record built its database, as the stage logs give it (the detailed
+     - The synthesis stamp and the netlist name the RTL relative to the
+       checkout. Every stage and extraction runs on the thread count with
+       which the run of record built its database, as the stage logs give
+       it (the detailed
        placement on 10 threads and the tree stage on 12, the counts with
        which their successors' stamps matched); the count is part of the
        stage's stamp, and a stage without one stops the build.
