@@ -253,3 +253,9 @@ it. A top that balances its clocks against the block should take the
 latencies of section 3. The miss
 stands in the sign-off pending list (``signoff/pending``) with its figure
 and cause.
+
+Release 1.0 is not made: no run of ``signoff run --release`` on this
+layout has ended, and the layout is being built again from the committed
+files (run r22) after the machine that held run r21's databases was
+shut down. The views in ``views/`` are the ones that that rebuild is
+checked against.

@@ -148,7 +148,21 @@ flow's own extraction::
 
 The reports time each mode with its SDC as the flow reads it, scan inputs
 included; hold at FF reads +7.70 ps in o1 and o0, where sign-off reads
-+4.6 ps on the input ``egr_ready``; the difference was not traced. The mux switch
++4.6 ps on the input ``egr_ready``. The reports read that input's path at
++8.2 ps, with the same data path (58.7 ps) and capture clock (258.0 ps)
+as sign-off; only the input delay's reference differs, 220.3 ps against
+sign-off's 216.7 ps at ``u_egr_fifo/next_data[123]/CLK``. The port budgets
+count from the register nearest the mean arrival of the port's clock,
+and the reports' session read the constraints before the parasitics, so
+that it chose that register on arrivals without wire parasitics, where
+sign-off reads the parasitics first. ``timing_report.tcl`` now reads
+them first as well (commit b6a2104); the reports of run r21 were not made
+again with it, since the build folder was lost with its machine (section
+5). The flow stages' timing sessions (``modes.tcl``) also read the
+constraints before the parasitics, so their port budgets may differ from
+sign-off's by a few ps in the same way; this was not measured, and they
+were left as they are, since a change would build every stage again
+differently from the run of record. The mux switch
 simulation, 8 seeds, gives the shortest high and low phase at the mux
 output as 471 ps in both directions (against 470.6 ps), with 22 phases
 measured in switches and 95,759 to 103,783 phases in all a seed, and no
@@ -192,10 +206,38 @@ of its own, which compares the figures with ``runs/signoff.csv`` as
 release`` for that run (commit dee1ad6).
 
 ``signoff run --release`` at commit dee1ad6, from a clean clone sharing
-the build folder, 14 jobs, had passed each of the 25 checks that had ended by this commit (slack, electrical, drc, lvs, power and ir among them; lock not applicable in the clone), while the rtl, routing, goals and record checks were still to come.
+the build folder, 14 jobs, had passed each of the 25 checks that had
+ended (slack, electrical, drc, lvs, power and ir among them; lock not
+applicable in the clone) when it was cut off, with the rtl, routing,
+goals and record checks still to come.
+
+At commit 1f4c2ea, from a clean clone that shared the build folder and
+could reach the lock (its 34 stamps, recomputed from the clone's
+Makefile, all matched), ``make views`` built every view again (the LEF
+and the six Liberty models byte-identical to ``views/``), and ``make
+signoff`` (15:22 to 16:36, the command on 10 jobs) ended with the
+command's verdict SIGNOFF PASS: 29 checks passed (lock 2 of 2, rebuilt
+7 of 7, slack 63 of 63, routing, drc, lvs, ir, power, gatesim 24 of 24,
+mutants and bench 20 of 20 among them), and frozen, antenna, levels,
+faults and record were not applicable. Every figure equalled section 3's
+(the two reports differ only in path names), and ``runs/signoff.csv``
+came out unchanged. The own checks passed but ``check-clock-tree``, on
+the insertion of section 4, so ``make signoff`` ended failed on that
+check. ``make release`` (``signoff run --release``) followed from the
+same clone; it had passed lock, rebuilt, placement, equiv, crossings,
+bench, coverage and grid when the machine was shut down ten minutes in,
+and it did not end. The build folder went with the machine, so the
+release run cannot be made on run r21's databases again; run r22
+(``r22_rebuild.rst``) builds every stage from an empty build folder.
 
 6 Not run
 =========
+
+* No release run (``signoff run --release``) has ended: it was cut off at
+  commits dee1ad6 and 1f4c2ea. Release 1.0 is not made.
+* ``make signoff`` has not rebuilt every stage from an empty build folder
+  on this flow; each run above found its stages up to date. That is run
+  r22.
 
 * The comparison of the Liberty models with flat timing was not repeated
   on run r21's views; run r14's stands (``r14_views.rst``). The models

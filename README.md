@@ -8,13 +8,15 @@ The picture shows run r20's final layout (north up): the 13 macros, the logic of
 
 ## Status
 
-The RTL is frozen (see below). The flow at this commit builds run r21 ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)): run r18's placement and clock tree, with the ECO on its routes (run r18), a last ECO of slew, setup and hold with a routing of only the changed nets among the wires in place (run r20, [runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and threshold-voltage swaps that change no wire (stages `5_19_vt_o1` and `5_20_vt_shift`). Run r21 went through `make signoff` (the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF, beside every own check and simulation) at commit f353f7c. Every check of the command passed; its verdict was SIGNOFF FAIL on one item alone, the pending row of run r20's setup miss, under which nothing failed any more, and the row has since been removed. On run r21:
+The RTL is frozen (see below). Run r21 ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)) is the run of record, built by the flow of commit 1f4c2ea; as far as the layout goes, the flow at this commit differs from it only in pinning every stage to the thread count of the run of record's log, in the netlist's source paths, which name the RTL relative to the checkout, and in the routers' starting lists of pins without an access point, and run r22 shows whether it builds the same layout. Run r21 is run r18's placement and clock tree, with the ECO on its routes (run r18), a last ECO of slew, setup and hold with a routing of only the changed nets among the wires in place (run r20, [runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and threshold-voltage swaps that change no wire (stages `5_19_vt_o1` and `5_20_vt_shift`). Run r21 went through `make signoff` (the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF, beside every own check and simulation) at commit f353f7c. Every check of the command passed; its verdict was SIGNOFF FAIL on one item alone, the pending row of run r20's setup miss, under which nothing failed any more, and the row has since been removed. On run r21:
 
 - setup is met in every mode and corner (worst +1.2 ps in O1 at SS), and so is hold (worst +4.6 ps in O1 and O0 at FF, +7.7 ps in `shift` at FF);
 - routing, DRC, LVS, the electrical, clock, power and IR checks, the benches, coverage, mutants and the gate-level benches pass;
 - the core clock's insertion is 459.0 ps against the specification's 350 ps at SS in O1 and O0 (334.5 ps at FF), which the own check `make check-clock-tree` fails; the sign-off command does not judge it. It stands in [signoff/pending](signoff/pending) as the project's own row, with its figure and cause.
 
-The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. Release 1.0 is not made yet: its run, `signoff run --release` (what `make release` runs) from a clean clone of commit dee1ad6, sharing the build folder, had passed each of the 25 checks that had ended by this commit (slack, electrical, drc, lvs, power and ir among them; lock not applicable in the clone), while the rtl, routing, goals and record checks were still to come. The own checks and simulations ran once more from a clone of commit f67b80a and gave the figures of the table unchanged ([runs/r21_vt_release.rst](runs/r21_vt_release.rst), section 5).
+The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. From a clean clone of commit 1f4c2ea that shared run r21's build folder (every stage's stamp matched, so no stage ran again), `make signoff` gave the command's verdict SIGNOFF PASS (29 checks passed, with every figure of the table unchanged) and every own check passed but `check-clock-tree`, on the insertion ([runs/r21_vt_release.rst](runs/r21_vt_release.rst), section 5).
+
+Release 1.0 is not made. No release run (`make release`, that is `signoff run --release`) has ended: the one from the same clone was cut off when the machine was shut down, and run r21's build folder went with the machine. Run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) builds every stage again from an empty build folder, with each stage on the thread count of the run of record and a netlist that no longer names the checkout's path; release 1.0 waits for its `make signoff` and the release run on its layout.
 
 The following table gives the targets against the measured results. Runs r10 to r21 use the frozen RTL of commit e7aef33. Run r21's figures come from `make signoff` at commit f353f7c, whose flow (commit 0625686) builds it; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
 
