@@ -29,6 +29,9 @@ unchanged:
   names of the GFP encapsulator that held the checkout's path (every
   cell's master, place and orientation and every net's pins were the
   same); run r21's netlist named the folder in which it was built.
+  With the change, a CI run (``.ci/run``, from a clone in another folder,
+  at commit c3c963b) built a netlist and databases up to ``3_3_stitched``
+  byte-identical to this run's.
 
 1 Stages
 ========
@@ -44,6 +47,29 @@ Stage                   Time       Run r22                                Run of
 ======================= ========== ====================================== ======================================
 synthesis               2 min      72,468 cells and 13 macros,            the same (r10)
                                    24,782.7 um2
+``2_1_floorplan`` to    5 min      placed; not compared stage by stage    no figure on record for these stages
+``3_5_placed``                                                            alone
+``4_1_cts``             2 min      tree built                             see the next row
+``4_2_repaired_o1``     14 min     setup -62.59 ps before, -37.83 ps      the same (r16, section 5)
+                                   after; hold +11.69 ps; 4,642 hold
+                                   buffers
+``4_3_repaired_o0``     1 min      setup +3.32 ps; hold +12.01 ps; 7      the same (r16)
+                                   hold buffers
+``5_1_grouted``         22 min     no overflow, 1,313,481 um, 32.07% of   the same (r16, section 5)
+                                   the resources; setup -138.54 ps
+                                   before repair, -45.42 ps after; hold
+                                   -32.00 ps; 273 hold buffers and 18
+                                   others; 27,247 um2 (56%)
+``5_2_routed``          16 min     one pass in 12 min 50 s on 12          40,433 (r16, section 6, one pass in
+                                   threads, 34.4 GB at its peak; 40,433   33 min 27 s, 34.5 GB)
+                                   violations; no antenna violation
+``5_3_eco_o1``          5 min      setup -63.59 ps and hold -18.42 ps     the same (r16, section 7)
+                                   before; 226 hold buffers, the clock
+                                   rule's sizing and splits; 27,287 um2
+``5_4_eco_shift``       2 min      setup +2,811 ps and hold -164.34 ps    the same (r16)
+                                   before; 581 hold buffers
+``5_5_eco_o0``          2 min      setup +39.31 ps and hold -9.54 ps      the same (r16); 27,332 um2
+                                   before; 36 hold buffers; 27,332 um2
 ======================= ========== ====================================== ======================================
 
 2 Not run
