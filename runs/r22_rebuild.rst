@@ -70,6 +70,29 @@ synthesis               2 min      72,468 cells and 13 macros,            the sa
                                    before; 581 hold buffers
 ``5_5_eco_o0``          2 min      setup +39.31 ps and hold -9.54 ps      the same (r16); 27,332 um2
                                    before; 36 hold buffers; 27,332 um2
+``5_6_eco_routed``      59 min     9 passes in 56 min on 12 threads,      the same counts, wire and vias (r16,
+                                   38.7 GB at its peak: 41,651, 12,112,   section 9, in 2 h 31 min, 38.4 GB)
+                                   11,711, 992, 248, 79, 21, 21 and 0
+                                   violations; 1,144,262 um of wire,
+                                   1,153,702 vias; no antenna violation
+``5_7_eco_clock``       3 min      setup -136.82 ps and hold +1.94 ps     the same edits (r18, section 2)
+                                   before; port buffers on ``clk_a``,
+                                   ``clk_b`` and ``scan_clk``, second
+                                   drivers on ``clk_quarter_3_out``
+                                   (290.5 ps, 93.2 ps of wire) and a
+                                   packet main leaf, a repeater on the
+                                   packet far delay net
+``5_8_clock_routed``    14 min     14 nets without wires and the net of   605, 1,144,514 um (r18, section 3,
+                                   the listed pin; one pass: 605          whose first attempt stopped on that
+                                   violations, 1,144,514 um; no stop      pin)
+``5_9_fix_o1``          4 min      setup -142.06 ps and hold -56.67 ps    the same (r18, section 5)
+                                   before, +0.09 ps and +5.03 ps after;
+                                   936 hold buffers; 27,405 um2
+``5_10_fix_o0``         4 min      setup +93.59 ps and hold -28.94 ps     the same (r18)
+                                   before; 309 hold buffers; hold +5.03
+                                   ps after
+``5_11_fix_shift``      3 min      hold -6.04 ps before, +5.01 ps after;  the same (r18); 27,428 um2
+                                   14 hold buffers; 27,428 um2
 ======================= ========== ====================================== ======================================
 
 2 Not run
