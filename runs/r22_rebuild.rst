@@ -93,6 +93,18 @@ synthesis               2 min      72,468 cells and 13 macros,            the sa
                                    ps after
 ``5_11_fix_shift``      3 min      hold -6.04 ps before, +5.01 ps after;  the same (r18); 27,428 um2
                                    14 hold buffers; 27,428 um2
+``5_12_fix_routed``     76 min     12 passes in 72 min on 12 threads,     the same counts, wire and vias (r18,
+                                   38.4 GB at its peak: 42,068, 12,237,   section 6, in 2 h 34 min, 37.9 GB)
+                                   11,153, 618, 167, 67, 11, 5, 5, 1, 1
+                                   and 0 violations; 1,147,651 um,
+                                   1,163,235 vias; no antenna violation
+``5_15_last_o1``        5 min      setup -18.97 ps (TNS -181 ps) and      the same (r20, section 2)
+                                   hold +2.32 ps before, +10.02 ps and
+                                   +5.01 ps after; 7 hold buffers
+``5_16_last_o0``        3 min      setup +73.70 ps, hold +2.59 ps before  the same (r20)
+                                   and +5.19 ps after; 5 hold buffers
+``5_17_last_shift``     2 min      hold -7.93 ps before, +10.00 ps        the same (r20)
+                                   after; 78 hold buffers; 27,450 um2
 ======================= ========== ====================================== ======================================
 
 2 Not run
