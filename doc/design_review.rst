@@ -502,8 +502,11 @@ run.
        repository in another folder matched those of the build folder
        (before the counts entered the stamps); ``3_5_placed`` built again
        at 4 and 8 threads from run r21's detailed placement equalled run
-       r21's database; a rebuild from an empty build folder (run r22) is
-       the test of the whole flow
+       r21's database; a rebuild from an empty build folder (run r22)
+       gave the run of record's figures at every stage through
+       ``5_20_vt_shift``, and a CI clone in another folder built a netlist
+       and placed databases byte-identical to it; run r22's sign-off had
+       not run
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

@@ -105,11 +105,45 @@ synthesis               2 min      72,468 cells and 13 macros,            the sa
                                    and +5.19 ps after; 5 hold buffers
 ``5_17_last_shift``     2 min      hold -7.93 ps before, +10.00 ps        the same (r20)
                                    after; 78 hold buffers; 27,450 um2
+``5_18_last_routed``    37 min     658 nets without wires and the nets    the counts, wire and vias of the
+                                   of the three listed pins; 7 passes     fourth attempt (r20, section 3,
+                                   in 33 min on 12 threads, 38.8 GB at    1 h 25 min, 39.0 GB, after three
+                                   its peak: 8,339, 902, 616, 45, 9, 9    attempts that stopped on those pins
+                                   and 0 violations; 1,148,341 um,        in 2 h 10 min)
+                                   1,170,679 vias; no antenna violation;
+                                   no stop
+``5_19_vt_o1``          3 min      setup -3.72 ps before, +5.93 ps        the same (r21, section 2)
+                                   after, hold +7.70 ps at FF; 57 cells
+                                   LVT to SLVT (45, 10 and 0 in three
+                                   rounds, and 2 slew drivers)
+``5_20_vt_shift``       1 min      hold +7.70 ps at FF; no path under     the same (r21)
+                                   +5 ps, no swap
+``6_final``, GDS        2 min      final database, netlists, DEF, GDS     not compared
+``make views``          12 min     the LEF abstract and the six Liberty   ``views/``, committed from run r21
+                                   models byte-identical (``cmp``) to
+                                   the committed ones
 ======================= ========== ====================================== ======================================
+
+Every stage gave the figures that the run of record's records give for
+it, to the last digit, and the committed LEF and Liberty models came out
+byte-identical. The rebuild from synthesis to ``5_20_vt_shift`` took
+4 h 49 min (17:22 to 22:11). Its five routings took 16 min, 59 min,
+14 min, 76 min and 37 min, where the records of runs r16, r18 and r20
+give 33 min, 2 h 31 min, 34 min, 2 h 34 min and 1 h 25 min (the last
+attempt alone) on the earlier machine, at the same thread count. The first start of the run, from commit b6a2104, had built
+the stages up to ``4_1_cts`` and was stopped for the pin lists and then
+for the netlist's paths; the run above started again from an empty
+folder at commit f8719ce.
 
 2 Not run
 =========
 
-* The stages after the last row of the table had not run when this
-  record was written; the run goes on in the next session's time, from
-  the stamps of the stages that have ended.
+* The ``signoff run`` with ``--record`` and the own checks and
+  simulations beside it started at 22:26 and had not ended when this
+  record was written; they were stopped with the session. The stages
+  and views above keep their stamps, so the next ``make signoff`` runs
+  only the command and the own checks.
+* No release run (``make release``) has run on this layout.
+* The timing reports (``make reports``) with the parasitics read ahead of
+  the constraints (commit b6a2104) have not run yet; they are part of
+  ``make signoff``.
