@@ -140,9 +140,17 @@ folder at commit f8719ce.
 
 * The ``signoff run`` with ``--record`` and the own checks and
   simulations beside it started at 22:26 and had not ended when this
-  record was written; they were stopped with the session. The stages
-  and views above keep their stamps, so the next ``make signoff`` runs
-  only the command and the own checks.
+  record was written; they were stopped with the session, so the run has
+  no verdict. By 22:36 the command had passed lock (2 of 2), rebuilt
+  (7 of 7), size, structure, design, equiv, grid, bench (20 of 20),
+  coverage and lvs, and the own checks had given
+  ``check-clock-tree``'s figures of run r21 (insertion 459.0 ps at SS in
+  o1 and o0, which fails against 350 ps, 334.5 and 334.4 ps at FF; skew
+  73.7 ps at SS and 62.7 ps at FF), ``check-vt-share`` 18.37% SLVT of
+  84,986 cells and ``check-utilization`` 0.5655 (both pass), and had seen
+  each own check fail on its bad input and ``sim-four-state`` pass. The
+  stages and views above keep their stamps, so the next ``make signoff``
+  runs only the command and the own checks.
 * No release run (``make release``) has run on this layout.
 * The timing reports (``make reports``) with the parasitics read ahead of
   the constraints (commit b6a2104) have not run yet; they are part of
