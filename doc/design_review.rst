@@ -506,7 +506,7 @@ run.
        gave the run of record's figures at every stage through
        ``5_20_vt_shift``, and a CI clone in another folder built a netlist
        and placed databases byte-identical to it; run r22's sign-off had
-       not run
+       not ended
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

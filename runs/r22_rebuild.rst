@@ -7,8 +7,7 @@ sign-off, in an empty build folder on a new machine, with ``make
 signoff`` from a clean clone of the repository. It tests whether the
 committed files alone build the run of record (run r21): the machine on
 which runs r14 to r21 were built was shut down, and their build folders
-went with it. It is the first ``make signoff`` since run r14 in which no
-stage was up to date.
+went with it. No stage was up to date at its start.
 
 The RTL is that of commit e7aef33, frozen. The flow is that of run r21
 (commit 1f4c2ea) with three changes that are meant to leave the layout
@@ -38,9 +37,10 @@ unchanged:
 
 The following table gives each stage that has ended, with the figure
 that the run of record's record gives for the same stage. The times are
-wall-clock on 15 cores, with nothing else running but where noted.
-
-.. The rows are filled in from the stage logs as the stages end.
+wall-clock on 15 cores. A CI run (``.ci/run``, on three cores of its
+own, the stages here on the other twelve) ran beside ``5_2_routed`` and
+again beside ``5_18_last_routed``; the thread counts are pinned, so it
+changed their times and not their results.
 
 ======================= ========== ====================================== ======================================
 Stage                   Time       Run r22                                Run of record
@@ -124,16 +124,18 @@ synthesis               2 min      72,468 cells and 13 macros,            the sa
                                    the committed ones
 ======================= ========== ====================================== ======================================
 
-Every stage gave the figures that the run of record's records give for
-it, to the last digit, and the committed LEF and Liberty models came out
-byte-identical. The rebuild from synthesis to ``5_20_vt_shift`` took
-4 h 49 min (17:22 to 22:11). Its five routings took 16 min, 59 min,
-14 min, 76 min and 37 min, where the records of runs r16, r18 and r20
-give 33 min, 2 h 31 min, 34 min, 2 h 34 min and 1 h 25 min (the last
-attempt alone) on the earlier machine, at the same thread count. The first start of the run, from commit b6a2104, had built
-the stages up to ``4_1_cts`` and was stopped for the pin lists and then
-for the netlist's paths; the run above started again from an empty
-folder at commit f8719ce.
+Every stage for which the run of record's records give figures gave
+them to the last digit (the floorplan, placement, tree and finish
+stages have none on record and were not compared), and the committed
+LEF and Liberty models came out byte-identical. The rebuild from
+synthesis to ``5_20_vt_shift`` took 4 h 49 min (17:22 to 22:11). Its
+five routings took 16 min, 59 min, 14 min, 76 min and 37 min, where the
+records of runs r16, r18 and r20 give 33 min, 2 h 31 min, 34 min,
+2 h 34 min and 1 h 25 min (the last attempt alone) on the earlier
+machine, at the same thread count. The first start of the run, from
+commit b6a2104, had built the stages up to ``4_1_cts`` and was stopped
+for the pin lists and then for the netlist's paths; the run above
+started again from an empty folder at commit f8719ce.
 
 2 Not run
 =========

@@ -16,7 +16,7 @@ The RTL is frozen (see below). Run r21 ([runs/r21_vt_release.rst](runs/r21_vt_re
 
 The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. From a clean clone of commit 1f4c2ea that shared run r21's build folder (every stage's stamp matched, so no stage ran again), `make signoff` gave the command's verdict SIGNOFF PASS (29 checks passed, with every figure of the table unchanged) and every own check passed but `check-clock-tree`, on the insertion ([runs/r21_vt_release.rst](runs/r21_vt_release.rst), section 5).
 
-Release 1.0 is not made. No release run (`make release`, that is `signoff run --release`) has ended: the one from the same clone was cut off when the machine was shut down, and run r21's build folder went with the machine. Run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) builds every stage again from an empty build folder, with each stage on the thread count of the run of record and a netlist that no longer names the checkout's path; every stage from synthesis to the last threshold-voltage swaps (`5_20_vt_shift`) has given the run of record's figures exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min on this machine, and `make views` rebuilt the committed LEF and Liberty models byte-identical. Its `signoff run` was stopped before its verdict (the checks that had ended passed, and `check-clock-tree` gave run r21's figures); release 1.0 waits for its `make signoff` and the release run on its layout.
+Release 1.0 is not made. No release run (`make release`, that is `signoff run --release`) has ended: the one from the same clone was cut off when the machine was shut down, and run r21's build folder went with the machine. Run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) builds every stage again from an empty build folder, with each stage on the thread count of the run of record and a netlist that no longer names the checkout's path; every stage from synthesis to the last threshold-voltage swaps (`5_20_vt_shift`) whose figures are on record has given them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min on this machine, and `make views` rebuilt the committed LEF and Liberty models byte-identical. Its `signoff run` was stopped before its verdict (the checks that had ended passed, and `check-clock-tree` gave run r21's figures); release 1.0 waits for its `make signoff` and the release run on its layout.
 
 The following table gives the targets against the measured results. Runs r10 to r21 use the frozen RTL of commit e7aef33. Run r21's figures come from `make signoff` at commit f353f7c, whose flow (commit 0625686) builds it; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
 
