@@ -421,7 +421,7 @@ CI_DB := $(BUILD_DIR)/3_3_stitched.odb
 ci:
 	python3 -m pytest -q tests
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench
-	$(MAKE) check-stage early check-floorplan check-floorplan-negative \
+	$(MAKE) check-stage early check-floorplan check-floorplan-negative clock-gate-libs-negative \
 	    CHECK_DB=$(CI_DB) EARLY_OUT=build/signoff_ci_early
 
 clean:

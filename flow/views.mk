@@ -54,6 +54,6 @@ $(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_DB) $(VIEWS)/$(DESIGN)_$(2).spef flow/s
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(mode),$(corner)))))
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) flow/scripts/views_sdc.tcl flow/scripts/setup.tcl $(SDC_FILES)
-	VIEW_MODE=$* $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) flow/scripts/views_sdc.tcl flow/scripts/kit_libraries.tcl $(SEQ_LIBS) $(SDC_FILES)
+	VIEW_MODE=$* VIEW_SEQ_DIR=$(SEQ_DIR) $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
 	! $(call unmatched,$(LOGS)/views_$*_sdc.log)

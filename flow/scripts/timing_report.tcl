@@ -8,7 +8,6 @@ set database $::env(REPORT_DB)
 set spef     $::env(REPORT_SPEF)
 set output   $::env(REPORT_FILE)
 set summary  $::env(REPORT_SUMMARY)
-set macros   {fakeregfile_64x64 fakeram_256x128 fakeram7_2048x39 fakeram7_256x32}
 set fields   {slew cap input_pins fanout}
 
 # Every section ends in a line of its own, which the make rule counts. An
@@ -47,24 +46,10 @@ foreach file [list $database $spef constraints/$mode.sdc] {
 # Design, one corner
 # -----------------------------------------------------------------------------
 
-# Libraries of this corner alone. Of the two FF sets of SIMPLE RVT, the
-# older is read, as the platform does.
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-set libraries {}
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]]
-        if {![llength $files]} { error "no $group $vt library at $corner" }
-        lappend libraries [lindex $files 0]
-    }
-}
-foreach macro $macros {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach library $libraries {
-    read_liberty $library
-}
+# Libraries of this corner alone, the sequential cells with the clock
+# gates' arc condition removed (kit_libraries.tcl)
+source flow/scripts/kit_libraries.tcl
+set libraries [read_kit_libraries [string tolower $corner] $::env(REPORT_SEQ_DIR)]
 
 # The clocks are asynchronous and their crossings bounded by maximum
 # delays, so the timer's search for a common period finds none
@@ -80,15 +65,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $spef
 
-# In shift test_mode holds the enable of the core mux's scan gate at 1, and
-# OpenSTA passes no rising edge through a clock gate whose enable is held,
-# so the core tree would go unclocked. The scan flops' checks on D hold only
-# while SE is low, and they stand for the capture cycle. Both ports are
-# lifted in shift, as in the flow's shift repair, and are not timed.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {test_mode test_se}]
-    set_false_path -from [get_ports {test_mode test_se}]
-}
+# In shift the constraints' case analysis holds test_mode and test_se at
+# 1, as the sign-off reads them. The clock gates' arc without its condition
+# (kit_libraries.tcl) passes scan_clk to the core tree, so no port is lifted.
 
 sta::redirect_file_begin $output
 

@@ -3,10 +3,14 @@
 # =============================================================================
 
 # Both corners are loaded, so that each port budget's reference register is
-# the one nearest the mean clock arrival at SS and FF alike.
-set mode $::env(VIEW_MODE)
-set flow_corners {ss ff}
-source flow/scripts/setup.tcl
+# the one nearest the mean clock arrival at SS and FF alike. The sequential
+# cells are read with the clock gates' arc condition removed
+# (kit_libraries.tcl), so that in shift the core tree's registers count
+# towards the mean as well.
+set mode  $::env(VIEW_MODE)
+set build $::env(BUILD_DIR)
+source flow/scripts/kit_libraries.tcl
+read_kit_libraries {ss ff} $::env(VIEW_SEQ_DIR)
 set views $build/views
 
 read_db $build/6_final.odb

@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its stage checks, `signoff run --early` on that database, and the floorplan check together with its negative case.
+It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its stage checks, `signoff run --early` on that database, the floorplan check together with its negative case, and the negative case of the rule that writes the reports' sequential libraries.
 
 | Target | Does |
 |---|---|
@@ -89,7 +89,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make image-routed` | picture of the routing layers of the final GDS |
 | `make image-units` | picture of the final layout with each unit's logic in its own colour, the macros and the core trunk |
 | `make views` | hand-off views of the final database: GDS, netlists with and without supplies, SPEF, LEF abstract, Liberty models of `o1`, `o0` and `shift` at SS and FF, and each mode's SDC with the budgets as numbers (`build/prudhoe_map/views`) |
-| `make reports` | routed timing of `o1`, `o0` and `shift` at SS, TT and FF, one session a corner (`build/prudhoe_map/reports/timing`) |
+| `make reports` | routed timing of `o1`, `o0` and `shift` at SS, TT and FF, one session a corner (`build/prudhoe_map/reports/timing`), with the kit's sequential libraries less the condition on the clock gates' CLK to GCLK arc (`build/prudhoe_map/lib`, written by make), so that in `shift` the core tree is clocked under the constraints' case analysis and the port budgets count from the same registers as sign-off's; the SDC views read the same libraries |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
