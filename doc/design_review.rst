@@ -505,8 +505,35 @@ run.
        r21's database; a rebuild from an empty build folder (run r22)
        gave the run of record's figures at every stage through
        ``5_20_vt_shift``, and a CI clone in another folder built a netlist
-       and placed databases byte-identical to it; run r22's sign-off had
-       not ended
+       and placed databases byte-identical to it; run r22's ``make
+       signoff`` and release run gave run r21's sign-off figures
+   * - 35
+     - The timing reports of run r22 read hold in shift at +10.2 ps at TT
+       and +6.3 ps at FF on the input ``egr_ready``, where sign-off reads
+       +16.3 ps and +7.7 ps. The kit's integrated clock gates time their
+       CLK to GCLK arc under the condition "(ENA) + (!ENA * SE)", and with
+       shift's case analysis holding ``test_mode`` at 1 the timer passed
+       no edge of ``scan_clk`` through the core mux's scan gate. So when
+       the shift constraints set the port budgets, 1,964 of the 12,610
+       registers had an arrival of ``scan_clk``, and each budget counted
+       from a register of the domain trees, nearest their mean (304.3 ps
+       at TT) rather than the mean of every register (313.8 ps). The
+       reports lifted ``test_mode`` only after the budgets were set. The
+       SDC views of shift named such a register too.
+     - moderate
+     - The timing reports and the SDC views read the kit's sequential
+       libraries with that condition removed from the gates' timing arc
+       (written by make into the build folder), and the reports time
+       shift under its own case analysis with no port lifted. The flow's
+       shift repair sessions and the Liberty models still lift
+       ``test_mode`` and ``test_se`` and read the kit's libraries; their
+       shift budgets were not changed, since the stages would all be built
+       again.
+     - a trial on run r22's final database: every register clocked and
+       the budget register the same as sign-off's at TT, and shift at TT
+       and FF equal to sign-off's figures; ``make clock-gate-libs-negative``
+       (in CI) sees the rule fail on a library without clock gates; the
+       second ``make signoff`` of run r22 (its record, section 4)
 
 The table is extended, after the same kind of review, whenever later work
 changes the architecture.

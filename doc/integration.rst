@@ -9,8 +9,9 @@ Prudhoe-MAP is delivered as the flat hard block ``prudhoe_map`` on ASAP7,
 with 13 fakeram macros inside. Coordinates below are in the block's own
 frame, with the origin at the lower-left corner of the die and north up
 (R0). The figures come from run r21, the layout that the flow builds,
-taken through the whole sign-off; the block misses the specification's
-clock insertion target (section 8).
+which run r22 built again from the committed files and took through the
+whole sign-off and the release run (release 1.0); the block misses the
+specification's clock insertion target (section 8).
 
 ======================== ===========================================
 Item                     Value
@@ -109,7 +110,9 @@ Ports           Clock      O1 in / out     O0 in / out     Shift in / out
 =============== ========== =============== =============== ===============
 
 The minimum input delay is 0.06 ns on ``ing_*`` and 0 elsewhere, and the
-minimum output delay is 0. In shift every budget is taken on ``scan_clk``.
+minimum output delay is 0. In shift every budget is taken on ``scan_clk``,
+whose mean arrival covers every register, the core tree's included
+(389.3 ps at SS in run r22).
 Note that the delays count from the clock's mean arrival at the block's
 port registers, not from the clock pin. In run r21 at SS that arrival is
 351.7 ps for ``pkt_clk``, 363.6 ps for ``odu_clk`` and 383.0 ps for
@@ -225,6 +228,16 @@ Command                Builds
                        violations
 ====================== =====================================================
 
+The timing reports and the SDC views read the kit's sequential libraries
+with the condition "(ENA) + (!ENA * SE)" removed from the integrated
+clock gates' CLK to GCLK arc (``make`` writes them into the build
+folder). With the condition, OpenSTA passes no edge of ``scan_clk``
+through the core mux's scan gate while the shift constraints hold
+``test_mode`` at 1, so the core tree goes unclocked in shift; a timer
+that reads the shift SDC with the kit's libraries unchanged should do the
+same. The SDC view of shift names, for every budget, the register nearest
+the mean arrival at SS and FF together.
+
 The corners are the ASAP7 library corners given below. Every mode is
 timed at all three, and TT also serves power, IR drop and clock slew. One
 set of extraction rules serves every corner, so the parasitics are the
@@ -242,20 +255,19 @@ FF     0.77 V, 0 C
 8 Open items
 ============
 
-The views in ``views/`` are those of run r21. Its whole sign-off run
-passed every check of the sign-off command: setup and hold are met in
-every mode and corner (worst setup +1.2 ps in O1 at SS, worst hold
-+4.6 ps in O1 and O0 at FF), and routing, DRC, LVS, the electrical,
-clock, power and IR checks pass. The core clock's insertion is 459.0 ps
-against the specification's 350 ps at SS (334.5 ps at FF), which the
-project's own clock tree check fails; the sign-off command does not judge
-it. A top that balances its clocks against the block should take the
-latencies of section 3. The miss
+Release 1.0 is commit 6119cf1. Run r22 built its layout from the
+committed files (run r21's, to the last figure), and its whole sign-off
+run passed every check of the sign-off command, as did the release run
+(``signoff run --release``): setup and hold are met in every mode and
+corner (worst setup +1.2 ps in O1 at SS, worst hold +4.6 ps in O1 and O0
+at FF), and routing, DRC, LVS, the electrical, clock, power and IR checks
+pass. The views in ``views/`` are run r21's, which run r22 rebuilt
+byte-identical.
+
+The block is not signed off against its whole specification. The core
+clock's insertion is 459.0 ps against the specification's 350 ps at SS
+(334.5 ps at FF), which the project's own clock tree check fails; the
+sign-off command does not judge it. A top that balances its clocks
+against the block should take the latencies of section 3. The miss
 stands in the sign-off pending list (``signoff/pending``) with its figure
 and cause.
-
-Release 1.0 is not made: no run of ``signoff run --release`` on this
-layout has ended, and the layout is being built again from the committed
-files (run r22) after the machine that held run r21's databases was
-shut down. The views in ``views/`` are the ones that that rebuild is
-checked against.

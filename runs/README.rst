@@ -38,22 +38,23 @@ r18  `r18_final_eco.rst`_           88d0d05      GDS, sign-off    -18.97      -1
 r19  `r19_vt_swap.rst`_             see record   Vt swap, timing  -13.34      -35.36      -11.42     0 edges    0       r18 layout, 18.42% SLVT
 r20  `r20_last_eco.rst`_            83315f0      GDS, timing      -3.72       -3.72       +4.58      0 edges    0       27,450 with macros (57% util.)
 r21  `r21_vt_release.rst`_          f353f7c      GDS, sign-off    +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
-r22  `r22_rebuild.rst`_             f8719ce      see record       see record  see record  see record see record not run see record
+r22  `r22_rebuild.rst`_             6119cf1      GDS, release     +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
 `r14_views.rst`_. From r16 on, WNS, TNS and hold are sign-off's on the
 extracted final routes, and DRC counts the router's violations as well as
-the deck's. The file ``signoff.csv`` holds the main figures of run r21's
-sign-off. It is written by ``signoff run --record``, which ``make signoff``
+the deck's. The file ``signoff.csv`` holds the main figures of run r22's
+sign-off (equal to run r21's). It is written by ``signoff run --record``, which ``make signoff``
 passes. The hold figures of runs r18 and r19 are shift's at FF; o1 and o0
 meet hold. Run r19's and run r20's figures come from a ``signoff run`` of slack,
 electrical and parasitics alone; run r20's hold is o1's and o0's at FF
 (shift's at FF is +7.7 ps), and its DRC column counts the router's
 violations alone, since the deck was not run on it. Run r21's hold is
-o1's and o0's at FF as well (shift's at FF is +7.7 ps). Run r22 builds
-run r21's flow again from an empty build folder; its record gives the
-stages that have ended.
+o1's and o0's at FF as well (shift's at FF is +7.7 ps). Run r22 built
+run r21's flow again from an empty build folder (at commit f8719ce) and
+gave its databases and figures again; its ``make signoff`` and release
+run are those of commit 6119cf1, release 1.0.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

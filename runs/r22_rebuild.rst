@@ -9,6 +9,11 @@ committed files alone build the run of record (run r21): the machine on
 which runs r14 to r21 were built was shut down, and their build folders
 went with it. No stage was up to date at its start.
 
+Every stage gave the run of record's figures, the command's sign-off and
+the release run passed (sections 2 and 4), and commit 6119cf1, whose
+``make signoff`` and release run on these databases section 4 gives, is
+release 1.0. The core clock insertion miss stands (section 3).
+
 The RTL is that of commit e7aef33, frozen. The flow is that of run r21
 (commit 1f4c2ea) with three changes that are meant to leave the layout
 unchanged:
@@ -137,23 +142,166 @@ commit b6a2104, had built the stages up to ``4_1_cts`` and was stopped
 for the pin lists and then for the netlist's paths; the run above
 started again from an empty folder at commit f8719ce.
 
-2 Not run
+2 Sign-off
+==========
+
+The first ``signoff run`` with ``--record`` (22:26) was stopped with the
+session before its verdict; by then it had passed lock, rebuilt, size,
+structure, design, equiv, grid, bench, coverage and lvs. ``make signoff``
+ran again from the same clone at commit db5fc74 (the flow of f8719ce and
+later documents), with every stage and view up to date, so that only the
+command and the own checks ran: the command on 10 jobs from 22:53 to
+23:31, the own checks beside it on 4 cores.
+
+The command's verdict was SIGNOFF PASS: 29 checks passed (lock 2 of 2,
+rebuilt 7 of 7, slack 63 of 63, electrical 19 of 19, clocks 27 of 27,
+routing, drc, lvs 7 of 7, power, ir, gatesim 24 of 24, bench 20 of 20,
+coverage, mutants and goals among them), and frozen, antenna, levels,
+faults and record were not applicable (record wrote its 14 figures to
+``runs/signoff.csv``, which came out unchanged). Every figure equals run
+r21's:
+
+=============================== ==========================================
+Figure (sign-off)               Run r22
+=============================== ==========================================
+Setup, o1 at SS / TT / FF       +1.2 / +78.4 / +121.8 ps
+Setup, o0 at SS / TT / FF       +72.8 / +238.2 / +325.7 ps
+Hold, o1 and o0 at SS / TT / FF +27.3 / +13.2 / +4.6 ps (at FF ``egr_ready``
+                                into ``u_egr_link/egr_kind[1]``)
+Hold, shift at SS / TT / FF     +15.8 / +16.3 / +7.7 ps
+Slew and capacitance            no pin over either limit at SS, TT or FF
+Routing                         no violation, short or open; 1,148,341 um
+DRC, LVS                        the deck's 258 rules on 108 windows: no
+                                marker outside the stock rules (89,719
+                                stock markers); no short, open or port miss
+Power, O1 workload at TT        83.41 mW, estimate
+Static IR drop, VDD / VSS       2.94% (20.6 mV) / 1.78% (12.5 mV), estimate
+Clock slew at TT; port skew     57.0 ps (60); ``pkt_clk`` 28.4 ps (64),
+                                ``odu_clk`` 16.4 ps (78) at SS
+Bench, coverage, mutants        20 of 20; 99.6% lines, 99.5% branches;
+                                90% of all, 100% of control
+Gate-level bench                24 of 24
+=============================== ==========================================
+
+``make signoff`` ended failed on ``check-clock-tree`` alone (section 3).
+
+3 Own checks and timing reports
+===============================
+
+Beside the command, ``check-clock-tree`` gave run r21's figures and fails
+on the insertion: 459.0 ps at SS in o1 and o0 against 350 ps, 334.5 and
+334.4 ps at FF, with skew 73.7 ps at SS and 62.7 ps at FF against 80 ps.
+``check-vt-share`` (18.37% SLVT of 84,986 cells) and
+``check-utilization`` (0.5202 at the start, 0.5655 final) pass,
+``checks-negative`` and ``sim-negative`` see each check and simulation
+fail on its bad input, and ``sim-four-state``, ``sim-scan-shift`` (8
+chains, 12,602 flops), ``sim-mux-select`` (8 seeds) and
+``check-floorplan`` with its negative case pass. ``sim-mux-switch``
+passes in seeds 1 to 8: the shortest high and low phase at the mux
+output is 471 ps in both directions against 470.6 ps, with 22 phases
+measured in switches and 95,759 to 103,783 phases in all a seed.
+
+``make reports``, now with the parasitics read ahead of the constraints
+(commit b6a2104), gave o1 and o0 equal to sign-off to the last digit:
+hold at FF is +4.58 ps on ``egr_ready``, where run r21's reports read
++7.70 ps. In shift the reports read less than sign-off::
+
+    mode   corner  WNS(ps)     TNS(ps)  failing  hold(ps)  failing   slew    cap   fanout
+    o1     SS          1.16        0.00        0     27.31        0      0      0  nolimit
+    o1     TT         78.42        0.00        0     13.24        0      0      0  nolimit
+    o1     FF        121.80        0.00        0      4.58        0      0      0  nolimit
+    o0     SS         72.78        0.00        0     27.31        0      0      0  nolimit
+    o0     TT        238.21        0.00        0     13.24        0      0      0  nolimit
+    o0     FF        325.67        0.00        0      4.58        0      0      0  nolimit
+    shift  SS       2841.14        0.00        0     14.75        0      0      0  nolimit
+    shift  TT       2834.63        0.00        0     10.18        0      0      0  nolimit
+    shift  FF       2832.55        0.00        0      6.25        0      0      0  nolimit
+
+Sign-off reads shift hold at +15.8, +16.3 and +7.7 ps and the output
+setup at +2,849.0, +2,848.9 and +2,851.9 ps. The reports' worst shift
+hold at TT and FF is the input ``egr_ready`` into
+``u_egr_link/egr_kind[1]``, against a port budget that counts from
+``u_egr_fifo/head_data[109]`` (282.4 ps at TT), where sign-off's budget
+counts from ``u_just_eng/client[26].acc[11]``. A session that stopped
+after the constraints found 1,964 registers with an arrival of
+``scan_clk`` (mean 304.3 ps at TT): the kit's integrated clock gates time
+their CLK to GCLK arc under the condition "(ENA) + (!ENA * SE)", and with
+``test_mode`` held at 1 by shift's case analysis no edge passed the core
+mux's scan gate, so the core tree was unclocked when ``shift.sdc`` set
+its budgets; the reports lifted ``test_mode`` only afterwards. The
+sequential libraries that the sign-off reads (its output folder holds
+them) differ from the kit's in those conditions alone, and the nine that
+make now writes equal them but for a two-line header. With the
+condition removed, the same session found 12,610 registers, a mean of
+313.8 ps (sign-off's clock check gives 0.3138 ns) and sign-off's
+register. Commit 6119cf1 has the reports and the SDC views read the
+kit's sequential libraries with that condition removed (written by make
+into the build folder; ``make clock-gate-libs-negative`` sees the rule
+fail on a library without clock gates), and the reports time shift
+under its own case analysis, with no port lifted. A trial of that
+script gave shift at TT +2,848.89 ps setup and +16.31 ps hold, and at FF
++2,851.85 ps and +7.70 ps, sign-off's figures; with the lift kept, TT
+gave +2,843.21 ps. The SDC view of shift now names
+``u_gfp_encap/close_ready`` for every budget, the register nearest the
+mean at SS and FF together, where it named ``u_egr_fifo/head_data[105]``;
+the o1 view held the same lines as before, some in another order.
+
+4 Release
 =========
 
-* The ``signoff run`` with ``--record`` and the own checks and
-  simulations beside it started at 22:26 and had not ended when this
-  record was written; they were stopped with the session, so the run has
-  no verdict. By 22:36 the command had passed lock (2 of 2), rebuilt
-  (7 of 7), size, structure, design, equiv, grid, bench (20 of 20),
-  coverage and lvs, and the own checks had given
-  ``check-clock-tree``'s figures of run r21 (insertion 459.0 ps at SS in
-  o1 and o0, which fails against 350 ps, 334.5 and 334.4 ps at FF; skew
-  73.7 ps at SS and 62.7 ps at FF), ``check-vt-share`` 18.37% SLVT of
-  84,986 cells and ``check-utilization`` 0.5655 (both pass), and had seen
-  each own check fail on its bad input and ``sim-four-state`` pass. The
-  stages and views above keep their stamps, so the next ``make signoff``
-  runs only the command and the own checks.
-* No release run (``make release``) has run on this layout.
-* The timing reports (``make reports``) with the parasitics read ahead of
-  the constraints (commit b6a2104) have not run yet; they are part of
-  ``make signoff``.
+``make release`` (``signoff run --release``) ran next from the same clone
+at commit db5fc74, on 12 jobs from 23:31 to 00:08, and gave SIGNOFF
+PASS: 30 checks passed, record among them (16 of 16: every figure equal
+to ``runs/signoff.csv`` within its tolerance), and frozen, antenna,
+levels and faults were not applicable.
+
+The reports' change of section 3 came after that run, so both were made
+again at commit 6119cf1, from the same clone. Every stage's stamp still
+matched, and ``make signoff`` (00:31 to 01:17) wrote the nine sequential
+libraries and the three SDC views again and then ran the command and the
+own checks. The command's verdict was SIGNOFF PASS, with 29 checks
+passed, every item's text equal to that of section 2 and
+``runs/signoff.csv`` unchanged. The own checks gave the figures of
+section 3, ``check-clock-tree`` failing on the insertion alone, and the
+timing reports now equal sign-off's worst setup and hold in every mode
+and corner::
+
+    mode   corner  WNS(ps)     TNS(ps)  failing  hold(ps)  failing   slew    cap   fanout
+    o1     SS          1.16        0.00        0     27.31        0      0      0  nolimit
+    o1     TT         78.42        0.00        0     13.24        0      0      0  nolimit
+    o1     FF        121.80        0.00        0      4.58        0      0      0  nolimit
+    o0     SS         72.78        0.00        0     27.31        0      0      0  nolimit
+    o0     TT        238.21        0.00        0     13.24        0      0      0  nolimit
+    o0     FF        325.67        0.00        0      4.58        0      0      0  nolimit
+    shift  SS       2849.00        0.00        0     15.78        0      0      0  nolimit
+    shift  TT       2848.89        0.00        0     16.31        0      0      0  nolimit
+    shift  FF       2851.85        0.00        0      7.70        0      0      0  nolimit
+
+``make release`` (``signoff run --release``) followed, on 11 jobs from
+01:18 to 02:06, beside a CI run on the three other cores, and gave SIGNOFF
+PASS: 30 checks passed, record 16 of 16, and every item's text equal to
+the release run at db5fc74.
+
+Release 1.0 is commit 6119cf1, with this run. The sign-off command
+passes the block, but the block misses the specification's core clock
+insertion target (459.0 ps against 350 ps at SS), which only the own
+check judges, so it is not signed off against its whole specification;
+the miss stands in ``signoff/pending``.
+
+5 Not run
+=========
+
+* The flow's shift sessions (the repairs in ``modes.tcl`` and the ECO
+  sessions) still read the kit's sequential libraries and lift
+  ``test_mode`` and ``test_se`` after the constraints, so their shift
+  budgets count from a register of the domain trees. They were left as
+  they are: a change would build every stage from the tree on again, and
+  sign-off passes shift hold on the layout they built.
+* The Liberty models are written as before (the kit's libraries, with
+  both scan ports lifted in shift); they were not written with the
+  changed libraries, and their comparison with flat timing was not
+  repeated (run r14's stands, ``r14_views.rst``).
+* No clock tree work was done; the insertion miss of 459.0 ps at SS
+  stands, with the designs of runs r16 and r17 behind it.
+* The layout pictures were not drawn again: the layout is run r20's
+  placement and wires, with 57 cells of another flavour (run r21).

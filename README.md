@@ -4,50 +4,50 @@ Prudhoe-MAP is a packet-to-fgOTN sub-slot mapper, one of the two mapper slices o
 
 <img src="runs/images/r20_units.png" alt="Units of run r20's layout, with the macros and the core clock trunk">
 
-The picture shows run r20's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. It is run r21's layout as well, since run r21 changes only the flavour of 57 cells. The routing layers are in `runs/images/r20_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
+The picture shows run r20's final layout (north up): the 13 macros, the logic of each unit in its own colour, and the core clock trunk with its quarters and taps, drawn by `make image-units`. It is the layout of runs r21 and r22 as well, since run r21 changes only the flavour of 57 cells and run r22 built the same databases again. The routing layers are in `runs/images/r20_routed.png`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the chip team's notes are in [doc/integration.rst](doc/integration.rst), and the design review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen (see below). Run r21 ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)) is the run of record, built by the flow of commit 1f4c2ea; as far as the layout goes, the flow at this commit differs from it only in pinning every stage to the thread count of the run of record's log, in the netlist's source paths, which name the RTL relative to the checkout, and in the routers' starting lists of pins without an access point, and run r22 shows whether it builds the same layout. Run r21 is run r18's placement and clock tree, with the ECO on its routes (run r18), a last ECO of slew, setup and hold with a routing of only the changed nets among the wires in place (run r20, [runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and threshold-voltage swaps that change no wire (stages `5_19_vt_o1` and `5_20_vt_shift`). Run r21 went through `make signoff` (the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF, beside every own check and simulation) at commit f353f7c. Every check of the command passed; its verdict was SIGNOFF FAIL on one item alone, the pending row of run r20's setup miss, under which nothing failed any more, and the row has since been removed. On run r21:
+Release 1.0 is commit 6119cf1, with run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) behind it. Run r22 built every stage again from an empty build folder with `make signoff` from a clean clone (at commit f8719ce, whose stages the later commits leave unchanged: every stage's content stamp still matched at 6119cf1), and every stage whose figures are on record gave them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min, while `make views` rebuilt the committed LEF and Liberty models byte-identical. From the same clone at commit 6119cf1, `make signoff` ran the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF beside every own check, simulation and timing report, and `make release` (`signoff run --release`) followed. The layout is the run of record's: run r18's placement and clock tree with the ECO on its routes, run r20's last ECO with a routing of only the changed nets ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and run r21's threshold-voltage swaps that change no wire ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)). On run r22:
 
+- the sign-off command's verdict is SIGNOFF PASS (29 checks), and the release run's is SIGNOFF PASS as well (30 checks, every figure equal to [runs/signoff.csv](runs/signoff.csv));
 - setup is met in every mode and corner (worst +1.2 ps in O1 at SS), and so is hold (worst +4.6 ps in O1 and O0 at FF, +7.7 ps in `shift` at FF);
 - routing, DRC, LVS, the electrical, clock, power and IR checks, the benches, coverage, mutants and the gate-level benches pass;
-- the core clock's insertion is 459.0 ps against the specification's 350 ps at SS in O1 and O0 (334.5 ps at FF), which the own check `make check-clock-tree` fails; the sign-off command does not judge it. It stands in [signoff/pending](signoff/pending) as the project's own row, with its figure and cause.
+- the core clock's insertion is 459.0 ps against the specification's 350 ps at SS in O1 and O0 (334.5 ps at FF), which the own check `make check-clock-tree` fails; the sign-off command does not judge it. It stands in [signoff/pending](signoff/pending) as the project's own row, with its figure and cause, and `make signoff` ends failed on that check alone.
 
-The block therefore does not meet the specification's clock insertion target. The insertion target has been missed by every tree design on record (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage); the tree is run r18's. From a clean clone of commit 1f4c2ea that shared run r21's build folder (every stage's stamp matched, so no stage ran again), `make signoff` gave the command's verdict SIGNOFF PASS (29 checks passed, with every figure of the table unchanged) and every own check passed but `check-clock-tree`, on the insertion ([runs/r21_vt_release.rst](runs/r21_vt_release.rst), section 5).
+**The block is not signed off against its whole specification**: the sign-off command passes it, but it misses the specification's core clock insertion target, and that miss is open. Every tree design on record has missed it (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage, and the routed trees of runs r14, r16 and r18); the tree is run r18's. A top that balances its clocks against the block should take the latencies in [doc/integration.rst](doc/integration.rst), section 3.
 
-Release 1.0 is not made. No release run (`make release`, that is `signoff run --release`) has ended: the one from the same clone was cut off when the machine was shut down, and run r21's build folder went with the machine. Run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) builds every stage again from an empty build folder, with each stage on the thread count of the run of record and a netlist that no longer names the checkout's path; every stage from synthesis to the last threshold-voltage swaps (`5_20_vt_shift`) whose figures are on record has given them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min on this machine, and `make views` rebuilt the committed LEF and Liberty models byte-identical. Its `signoff run` was stopped before its verdict (the checks that had ended passed, and `check-clock-tree` gave run r21's figures); release 1.0 waits for its `make signoff` and the release run on its layout.
-
-The following table gives the targets against the measured results. Runs r10 to r21 use the frozen RTL of commit e7aef33. Run r21's figures come from `make signoff` at commit f353f7c, whose flow (commit 0625686) builds it; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
+The following table gives the targets against the measured results. Runs r10 to r22 use the frozen RTL of commit e7aef33. Run r22's figures come from `make signoff` at commit 6119cf1 on the databases that run r22 built; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `make signoff`, r21, f353f7c |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `make signoff`, r21, f353f7c |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `make signoff`, r21, f353f7c |
-| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `make signoff`, r21, f353f7c |
-| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r21, f353f7c |
-| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r21, f353f7c |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `make signoff`, r22, 6119cf1 |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `make signoff`, r22, 6119cf1 |
+| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `make signoff`, r22, 6119cf1 |
+| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `make signoff`, r22, 6119cf1 |
+| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r22, 6119cf1 |
+| Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r22, 6119cf1 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
-| Setup, routed, O1 and O0 at SS | met | O1 +1.2 ps (a scan input of the core mux's `enable_a`); O0 +72.8 ps; estimate (r20: -3.7 ps on 1 endpoint, r18: -19.0 ps on 25, r16: -136.8 ps) | `make signoff`, r21, f353f7c |
-| Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `make signoff`, r21, f353f7c |
-| Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +16.3 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `make signoff`, r21, f353f7c |
-| Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `make signoff`, r21, f353f7c |
-| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS, 62.7 ps at FF, in O1 and O0 (r18: 73.8 ps at SS; r16: 143.8 ps) | `make check-clock-tree` in `make signoff`, r21, f353f7c |
-| Core clock insertion, O1 and O0 | at most 350 ps | **missed**: 459.0 ps in O1 and O0 at SS, 334.5 and 334.4 ps at FF (r18: 458.9 ps; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree` in `make signoff`, r21, f353f7c; r17 |
-| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 28.4 ps (`pkt_clk`, 64 ps allowed) and 16.4 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `make signoff`, r21, f353f7c |
-| SLVT share of cells | at most 28% | 18.37% of 84,986 cells (r20: 18.30%) | `make check-vt-share` in `make signoff`, r21, f353f7c |
-| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5655 final | `make check-utilization` in `make signoff`, r21, f353f7c |
-| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `make signoff`, r21, f353f7c |
-| Detailed routing | no violation | no violation, short or open; 1,148,341 um of wire, 1,170,679 vias | `make signoff`, r21, f353f7c |
-| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `make signoff`, r21, f353f7c |
-| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, no packet lost or cut, bench passes, 8 seeds | `make signoff`, r21, f353f7c |
-| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, r21, f353f7c |
-| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | built from run r21 and committed (LEF and Liberty byte-identical to run r20's); the `rebuilt` check passes (7 of 7) | `make signoff`, r21, f353f7c |
-| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r21, f353f7c |
-| Four-state reset simulation | no control output unknown | pass | `make signoff`, r21, f353f7c |
-| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass | `.ci/run` at 3fe037d |
+| Setup, routed, O1 and O0 at SS | met | O1 +1.2 ps (a scan input of the core mux's `enable_a`); O0 +72.8 ps; estimate (r20: -3.7 ps on 1 endpoint, r18: -19.0 ps on 25, r16: -136.8 ps) | `make signoff`, r22, 6119cf1 |
+| Hold, routed, every mode at SS, TT and FF | met | met; worst +4.6 ps in O1 and O0 at FF (`egr_ready` into `u_egr_link`), estimate (r18: `shift` at FF -7.2 ps) | `make signoff`, r22, 6119cf1 |
+| Hold, routed, shift | met | +7.7 ps at FF, +15.8 ps at SS, +16.3 ps at TT (r18: -7.2 ps at FF, r14: -140.5 ps) | `make signoff`, r22, 6119cf1 |
+| Slew and capacitance, routed | within Liberty's limits | no pin over either limit at SS, TT or FF; the clock ports `clk_a`, `clk_b` and `scan_clk` are buffered (r18: 49 pins over 320 ps at SS and one output 0.08 fF over at FF; r16: 123 pins) | `make signoff`, r22, 6119cf1 |
+| Core clock skew, O1 and O0 | at most 80 ps | 73.7 ps at SS, 62.7 ps at FF, in O1 and O0 (r18: 73.8 ps at SS; r16: 143.8 ps) | `make check-clock-tree` in `make signoff`, r22, 6119cf1 |
+| Core clock insertion, O1 and O0 | at most 350 ps | **missed**: 459.0 ps in O1 and O0 at SS, 334.5 and 334.4 ps at FF (r18: 458.9 ps; r14: 440.4 ps, r16: 502.7 ps at SS); at the tree stage no design of runs r16 and r17 came below 426 ps | `make check-clock-tree` in `make signoff`, r22, 6119cf1; r17 |
+| Port registers of `pkt_clk` and `odu_clk` | within 5% of the period of their mean | within 28.4 ps (`pkt_clk`, 64 ps allowed) and 16.4 ps (`odu_clk`, 78 ps allowed) at SS; clock slew at TT at most 57.0 ps against 60 ps | `make signoff`, r22, 6119cf1 |
+| SLVT share of cells | at most 28% | 18.37% of 84,986 cells (r20: 18.30%) | `make check-vt-share` in `make signoff`, r22, 6119cf1 |
+| Start and final utilization | 52%, and at most 70% | 0.5202 at the start, 0.5655 final | `make check-utilization` in `make signoff`, r22, 6119cf1 |
+| Static IR drop | at most 3% per rail | VDD 2.94% (20.6 mV) at the east register file, VSS 1.78%, with 83.4 mW on the O1 workload at TT, estimate | `make signoff`, r22, 6119cf1 |
+| Detailed routing | no violation | no violation, short or open; 1,148,341 um of wire, 1,170,679 vias | `make signoff`, r22, 6119cf1 |
+| DRC, LVS, antennas | clean | DRC none outside the stock rules on 108 of 540 windows; LVS no short or open; the router's antenna check finds none (the kit has no antenna rules for sign-off) | `make signoff`, r22, 6119cf1 |
+| Mux switch simulation, both directions | no phase under 470.6 ps, no block lost or duplicated | shortest high and low phase 471 ps in both directions, no packet lost or cut, bench passes, 8 seeds | `make signoff`, r22, 6119cf1 |
+| Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, r22, 6119cf1 |
+| Hand-off views | LEF, Liberty, netlists, SPEF, SDC | committed from run r21; run r22 rebuilt the LEF and the six Liberty models byte-identical, and the `rebuilt` check passes (7 of 7) | `make signoff`, r22, 6119cf1 |
+| Timing reports, every mode at SS, TT and FF | built from the final database | WNS and worst hold of each of the nine sessions equal sign-off's to 0.01 ps (r22 at db5fc74: `shift` hold at TT +10.2 ps against sign-off's +16.3 ps, design review finding 35) | `make reports` in `make signoff`, r22, 6119cf1 |
+| Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r22, 6119cf1 |
+| Four-state reset simulation | no control output unknown | pass | `make signoff`, r22, 6119cf1 |
+| Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass (4 passed) | `.ci/run` at 6119cf1 |
 
 In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit.
 
@@ -96,7 +96,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make signoff` | every stage to GDS, the views, the whole `signoff run` with `--record`, and beside it every own check and simulation and the timing reports |
 | `make release` | `signoff run --release` on the final layout: the release bars, with the figures compared with `runs/signoff.csv` |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). The committed files in `views/` are those of run r21, whose layout the flow of this commit builds. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). On the machine of run r22 the whole rebuild from an empty build folder took 4 h 49 min through the stages (the five routings 16, 59, 14, 76 and 37 minutes on 12 threads) and 12 minutes of `make views`; its `make signoff` on the built folder took 38 minutes at commit db5fc74 and 46 minutes at commit 6119cf1, which wrote the three SDC views again first, and `make release` 37 minutes at commit db5fc74 and 48 minutes at commit 6119cf1 (beside a CI run). The committed files in `views/` are those of run r21, which run r22 rebuilt byte-identical. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
@@ -110,5 +110,5 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `flow/` | ORFS synthesis settings, the Tcl stages, and the pins that the router found without an access point in the run of record (`flow/access_pins`) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | LEF abstract and Liberty models of the layout that the flow builds (run r21), generated by `make views` |
+| `views/` | LEF abstract and Liberty models of the layout that the flow builds (run r21, rebuilt byte-identical by run r22), generated by `make views` |
 | `runs/` | table of runs, run records and layout pictures |
