@@ -57,3 +57,33 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEW_SPEF) flow/scripts/views_sdc.tcl flow/scripts/kit_libraries.tcl $(SEQ_LIBS) $(SDC_FILES)
 	VIEW_MODE=$* VIEW_SEQ_DIR=$(SEQ_DIR) $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
 	! $(call unmatched,$(LOGS)/views_$*_sdc.log)
+
+# -----------------------------------------------------------------------------
+# Models against flat timing
+# -----------------------------------------------------------------------------
+
+# A few boundary arcs of each Liberty model against flat timing of the same
+# mode and corner (flow/scripts/views_compare.tcl), as a table
+# (flow/scripts/views_compare.py). The flat side of a run goes first, since
+# the model side takes its clock periods. The table fails when a session
+# fails or an arc is missing on either side; it sets no bar on the
+# differences.
+VIEW_COMPARE   := $(VIEWS)/compare
+COMPARE_RUNS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(mode)_$(corner)))
+COMPARE_JOBS   ?= 3
+
+define compare_session
+stem=$(VIEW_COMPARE)/$$1; mode=$${1%_*}; corner=$${1#*_}; \
+VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SIDE=flat VIEW_COMPARE_OUT=$${stem}_flat.txt \
+    openroad -exit -no_init -threads 4 flow/scripts/views_compare.tcl > $${stem}_flat.log 2>&1; \
+VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SIDE=model VIEW_COMPARE_OUT=$${stem}_model.txt \
+    openroad -exit -no_init -threads 1 flow/scripts/views_compare.tcl > $${stem}_model.log 2>&1; \
+true
+endef
+
+.PHONY: views-compare
+views-compare: $(VIEW_LIBS) $(VIEW_SPEF) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(VIEW_COMPARE)
+	@rm -f $(VIEW_COMPARE)/*.txt
+	@printf '%s\n' $(COMPARE_RUNS) | xargs -P $(COMPARE_JOBS) -n 1 bash -c '$(compare_session)' session
+	python3 flow/scripts/views_compare.py $(VIEW_COMPARE) $(COMPARE_RUNS) | tee $(VIEW_COMPARE)/table.txt
