@@ -226,7 +226,19 @@ Command                Builds
                        TT and FF on the extracted SPEF, with a summary of
                        WNS, TNS, worst hold and slew and capacitance
                        violations
+``make views-compare`` a few boundary arcs of each Liberty model against
+                       flat timing of the same mode and corner, as a table
 ====================== =====================================================
+
+The Liberty models carry no OCV derate and no clock port driver. Against
+flat timing without them (run r22, ``make views-compare``, 76 arcs), the
+models read input setup up to 12.7 ps less strict and input hold up to
+11.6 ps less strict than the flat block, the latest output arrival up to
+4.4 ps earlier, and the earliest output arrival up to 24.2 ps later (at
+SS; 10.4 ps at FF, 11.8 ps in shift at FF). A parent that times the block
+by its model should keep that much margin on those checks, above all on
+hold at the block's outputs, or time the block flat with its netlist and
+SPEF.
 
 The timing reports and the SDC views read the kit's sequential libraries
 with the condition "(ENA) + (!ENA * SE)" removed from the integrated

@@ -42,7 +42,8 @@ r22  `r22_rebuild.rst`_             6119cf1      GDS, release     +1.16       0.
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
-`r14_views.rst`_. From r16 on, WNS, TNS and hold are sign-off's on the
+`r14_views.rst`_, and the comparison of the current models in
+`r22_rebuild.rst`_, section 5. From r16 on, WNS, TNS and hold are sign-off's on the
 extracted final routes, and DRC counts the router's violations as well as
 the deck's. The file ``signoff.csv`` holds the main figures of run r22's
 sign-off (equal to run r21's). It is written by ``signoff run --record``, which ``make signoff``

@@ -288,7 +288,49 @@ insertion target (459.0 ps against 350 ps at SS), which only the own
 check judges, so it is not signed off against its whole specification;
 the miss stands in ``signoff/pending``.
 
-5 Not run
+5 Models against flat timing
+============================
+
+``make views-compare`` (commit 618b5af, from the same clone after the
+release run) times a few boundary arcs of each Liberty model against flat
+timing of the same mode and corner: the final database with the views'
+SPEF, the constraints read as the model's session reads them, and no OCV
+derate, clock uncertainty or clock port driver, since the model carries
+none of them. The model side times one instance of the model in a top of
+the block's ports (read with the technology LEF and the block's LEF
+abstract), with the same clock periods, propagated clocks, the data
+inputs' driving cell and 10 fF on the outputs. Input values are the
+setup and hold at the port against the clock's edge at its port, and
+output values the latest and earliest arrival at the port. Every arc was
+timed on both sides (76 arcs in 6 runs); a few rows of its table, in ps::
+
+    mode   cor arc      port           clock          flat     model model-flat
+    o1     SS  setup    ing_data[0]    pkt_clk     -256.25   -250.64    +5.61
+    o1     SS  hold     ing_data[0]    pkt_clk      300.44    295.22    -5.22
+    o1     SS  setup    ing_valid      pkt_clk     -228.81   -216.16   +12.65
+    o1     SS  hold     ing_valid      pkt_clk      284.63    273.06   -11.57
+    o1     SS  out_max  egr_data[0]    odu_clk      532.93    531.78    -1.15
+    o1     SS  out_min  egr_data[0]    odu_clk      501.72    523.82   +22.10
+    o1     FF  setup    ing_data[0]    pkt_clk     -191.81   -189.05    +2.76
+    o1     FF  out_min  ing_ready      pkt_clk      326.47    336.47   +10.00
+    shift  SS  setup    test_si[0]     scan_clk    -223.02   -221.71    +1.31
+    shift  SS  out_min  egr_data[0]    scan_clk     529.65    553.88   +24.23
+
+Over every row, the model's input setup is 0.7 to 12.7 ps above the flat
+value and its input hold as much below it, the latest output arrival 0.4
+to 4.4 ps earlier, and the earliest output arrival 8.7 to 24.2 ps later;
+the o0 models give the o1 values. Every difference favours a parent that
+times the block by its model: later data allowed at the inputs, and more
+hold margin at the outputs. That setup and hold move by the same amount
+with opposite sign is what a longer data path from the port, or an
+earlier capture clock, in the model would give; the cause was not traced.
+Run r14's comparison (``r14_views.rst``) had found the models within
+0.01 ps of flat timing for ``ing_data[0]`` in o1 at SS once the clock
+port's driver was counted on both sides; the table above leaves the
+driver out on both sides and does not reproduce that agreement. The
+integration notes give the margins.
+
+6 Not run
 =========
 
 * The flow's shift sessions (the repairs in ``modes.tcl`` and the ECO
@@ -299,8 +341,8 @@ the miss stands in ``signoff/pending``.
   sign-off passes shift hold on the layout they built.
 * The Liberty models are written as before (the kit's libraries, with
   both scan ports lifted in shift); they were not written with the
-  changed libraries, and their comparison with flat timing was not
-  repeated (run r14's stands, ``r14_views.rst``).
+  changed libraries. The differences of section 5 were not traced to
+  their cause, and the models were not read in a parent design.
 * No clock tree work was done; the insertion miss of 459.0 ps at SS
   stands, with the designs of runs r16 and r17 behind it.
 * The layout pictures were not drawn again: the layout is run r20's

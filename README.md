@@ -45,6 +45,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Mux select against its exception | select changes only at rest, never both branches open | pass, 8 seeds (each 12 changes to `clk_b` and 12 back, 4 of them by a core reset at rest); both negative cases fail; a core reset during a switch to `clk_b` can open both branches (design review, finding 27) | `make signoff`, r22, 6119cf1 |
 | Hand-off views | LEF, Liberty, netlists, SPEF, SDC | committed from run r21; run r22 rebuilt the LEF and the six Liberty models byte-identical, and the `rebuilt` check passes (7 of 7) | `make signoff`, r22, 6119cf1 |
 | Timing reports, every mode at SS, TT and FF | built from the final database | WNS and worst hold of each of the nine sessions equal sign-off's to 0.01 ps (r22 at db5fc74: `shift` hold at TT +10.2 ps against sign-off's +16.3 ps, design review finding 35) | `make reports` in `make signoff`, r22, 6119cf1 |
+| Liberty models against flat timing | compared, a few arcs of each model | 76 arcs timed on both sides; the models favour the parent by up to 12.7 ps on input setup and hold, 4.4 ps on the latest and 24.2 ps on the earliest output arrival (cause not traced) | `make views-compare`, r22, 618b5af |
 | Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r22, 6119cf1 |
 | Four-state reset simulation | no control output unknown | pass | `make signoff`, r22, 6119cf1 |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass (4 passed) | `.ci/run` at 6119cf1 |
@@ -90,6 +91,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make image-units` | picture of the final layout with each unit's logic in its own colour, the macros and the core trunk |
 | `make views` | hand-off views of the final database: GDS, netlists with and without supplies, SPEF, LEF abstract, Liberty models of `o1`, `o0` and `shift` at SS and FF, and each mode's SDC with the budgets as numbers (`build/prudhoe_map/views`) |
 | `make reports` | routed timing of `o1`, `o0` and `shift` at SS, TT and FF, one session a corner (`build/prudhoe_map/reports/timing`), with the kit's sequential libraries less the condition on the clock gates' CLK to GCLK arc (`build/prudhoe_map/lib`, written by make), so that in `shift` the core tree is clocked under the constraints' case analysis and the port budgets count from the same registers as sign-off's; the SDC views read the same libraries |
+| `make views-compare` | a few boundary arcs of each Liberty model (input setup and hold, latest and earliest output arrival) against flat timing of the same mode and corner, without OCV derate, uncertainty or clock port driver, as a table (`build/prudhoe_map/views/compare/table.txt`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
