@@ -50,11 +50,11 @@ def compare(folder, run):
     if missing:
         raise ValueError(f"{run}: arcs on one side only: {', '.join(' '.join(arc) for arc in missing)}")
     mode, corner = run.rsplit("_", 1)
-    return [
-        f"{mode:6} {corner:3} {kind:8} {port:14} {clock:9} {flat[arc]:9.2f} {model[arc]:9.2f} {model[arc] - flat[arc]:+8.2f}"
-        for arc in flat
-        for kind, port, clock in [arc]
-    ]
+    rows = []
+    for (kind, port, clock), value in flat.items():
+        other = model[(kind, port, clock)]
+        rows.append(f"{mode:6} {corner:3} {kind:8} {port:14} {clock:9} {value:9.2f} {other:9.2f} {other - value:+8.2f}")
+    return rows
 
 
 def main(argv):
