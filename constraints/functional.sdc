@@ -138,10 +138,10 @@ set bound [get_property [get_clocks $core_source] period]
 set_max_delay -ignore_clock_latency $bound -from $mux_select -to $mux_synchronizers
 set_false_path -hold -from $mux_select -to $mux_synchronizers
 
-# FIFO words in flops are written a write edge before the Gray pointer moves,
-# and are read only after the pointer has passed two destination flops. They
-# are therefore bounded to one destination period, which still leaves a
-# period of margin over the synchronizer. This bound takes precedence over
+# A FIFO word in flops is written on the same edge as its Gray pointer and is
+# read only after the pointer has passed two destination flops. The words are
+# therefore bounded to one destination period, which still leaves a period of
+# margin over the synchronizer. This bound takes precedence over
 # the clock pair's bound above, which in O1 is the shorter core period.
 set fifo_words [list \
     u_cred_fifo/entry*    pkt_clk \

@@ -34,8 +34,9 @@ module ahb_regs (
   input  wire        active_a,
   input  wire        active_b,
   input  wire        pkt_ready,
-  input  wire        swap_pending,
-  input  wire [15:0] drop_count_gray
+  input  wire        swap_toggle,
+  input  wire [15:0] drop_count_gray,
+  input  wire        drop_hold
 );
 
   localparam [31:0] ID_VALUE = 32'h50524D31;
@@ -54,8 +55,9 @@ module ahb_regs (
   wire        active_a_seen;
   wire        active_b_seen;
   wire        pkt_ready_seen;
-  wire        swap_pending_seen;
+  wire        swap_toggle_seen;
   wire [15:0] drop_gray_seen;
+  wire        drop_hold_seen;
 
   sync_2ff #(.WIDTH(1)) u_sync_ack (
     .clk (hclk),
@@ -67,15 +69,15 @@ module ahb_regs (
   sync_2ff #(.WIDTH(7)) u_sync_status (
     .clk (hclk),
     .rst (1'b0),
-    .d   ({core_rst, link_up, clock_select, active_a, active_b, pkt_ready, swap_pending}),
-    .q   ({core_rst_seen, link_up_seen, select_seen, active_a_seen, active_b_seen, pkt_ready_seen, swap_pending_seen})
+    .d   ({core_rst, link_up, clock_select, active_a, active_b, pkt_ready, swap_toggle}),
+    .q   ({core_rst_seen, link_up_seen, select_seen, active_a_seen, active_b_seen, pkt_ready_seen, swap_toggle_seen})
   );
 
-  sync_2ff #(.WIDTH(16)) u_sync_drop (
+  sync_2ff #(.WIDTH(17)) u_sync_drop (
     .clk (hclk),
     .rst (1'b0),
-    .d   (drop_count_gray),
-    .q   (drop_gray_seen)
+    .d   ({drop_hold, drop_count_gray}),
+    .q   ({drop_hold_seen, drop_gray_seen})
   );
 
   // ---------------------------------------------------------------------------
@@ -85,12 +87,13 @@ module ahb_regs (
   reg  [15:0] drop_count;
   reg  [15:0] drop_gray_last;
   reg         switching;
-  reg         switching_last;
-  reg         swap_pending_last;
+  reg         settled_select;
+  reg         swap_toggle_last;
   reg  [2:0]  irq_status;
   reg  [2:0]  irq_enable;
   wire [15:0] drop_count_bin;
   wire [2:0]  irq_event;
+  wire        settled;
   wire [31:0] status_word;
 
   genvar i;
@@ -100,15 +103,21 @@ module ahb_regs (
     end
   endgenerate
 
+  // The packet side holds drop_hold around the clear of the Gray copy at
+  // pkt_rst_n, which changes several bits at once, so a sample taken then is
+  // not read as a count.
   always @(posedge hclk) begin
-    drop_count <= drop_count_bin;
-    switching <= select_seen ? ~(active_b_seen & ~active_a_seen) : ~(active_a_seen & ~active_b_seen);
+    if (!drop_hold_seen)
+      drop_count <= drop_count_bin;
+  end
+
+  always @(posedge hclk) begin
+    switching <= ~settled;
   end
 
   always @(posedge hclk) begin
     drop_gray_last <= drop_gray_seen;
-    switching_last <= switching;
-    swap_pending_last <= swap_pending_seen;
+    swap_toggle_last <= swap_toggle_seen;
   end
 
   // Event settling
@@ -128,9 +137,21 @@ module ahb_regs (
 
   assign events_valid = (settle_count == 3'd4);
 
-  assign irq_event[0] = events_valid & swap_pending_last & ~swap_pending_seen;
+  // Mode change done
+  // A switch can complete between two hclk samples, so the event is a settle
+  // on another select than the last one, not the fall of switching.
+  assign settled = select_seen ? (active_b_seen & ~active_a_seen) : (active_a_seen & ~active_b_seen);
+
+  always @(posedge hclk) begin
+    if (!events_valid | settled)
+      settled_select <= select_seen;
+  end
+
+  // The core reset clears the swap toggle after hclk sees the reset, and a
+  // change seen while the reset is seen is no swap.
+  assign irq_event[0] = events_valid & ~core_rst_seen & (swap_toggle_last != swap_toggle_seen);
   assign irq_event[1] = events_valid & (drop_gray_last != drop_gray_seen);
-  assign irq_event[2] = events_valid & switching_last & ~switching;
+  assign irq_event[2] = events_valid & settled & (select_seen != settled_select);
 
   assign status_word = {28'd0, pkt_ready_seen, switching, active_b_seen, ~link_up_seen};
 

@@ -12,6 +12,7 @@ module cal_sched #(
   input  wire [12:0] cfg_cal_length,
   input  wire        swap_req,
   output reg         swap_pending,
+  output reg         swap_toggle,
   output reg         cal_active,
 
   input  wire        cal_win_req,
@@ -99,6 +100,23 @@ module cal_sched #(
       swap_pending <= swap_req;
     else if (swap_req)
       swap_pending <= 1'b1;
+  end
+
+  // Swap-done toggle
+  // The register port makes its swap event from each change of this flop, so
+  // a swap is never shorter than an hclk period there. A core reset clears it
+  // two cycles after the reset flop rises, so the register port, which masks
+  // events while it sees the reset, always sees the reset first.
+  reg core_rst_last;
+
+  always @(posedge clk)
+    core_rst_last <= rst;
+
+  always @(posedge clk) begin
+    if (rst & core_rst_last)
+      swap_toggle <= 1'b0;
+    else if (issue & swap_now)
+      swap_toggle <= ~swap_toggle;
   end
 
   // blocks between S1 and the egress FIFO write

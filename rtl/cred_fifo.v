@@ -74,17 +74,23 @@ module cred_fifo (
   );
 
   // Flush sequence
+  // A write-side reset starts a flush from any state, W_DONE and an unknown
+  // power-up state included, so the pointers always pass W_CLEAR after it.
   always @(posedge wr_clk) begin
-    if (w_state == W_DONE) begin
+    if (wr_rst) begin
+      if (r_state_seen == R_ACK)
+        w_state <= W_CLEAR;
+      else
+        w_state <= W_REQ;
+    end else if (w_state == W_DONE) begin
       if (r_state_seen != R_ACK)
         w_state <= W_IDLE;
     end else if (w_state == W_CLEAR) begin
-      if (!wr_rst)
-        w_state <= W_DONE;
+      w_state <= W_DONE;
     end else if (w_state == W_REQ) begin
       if (r_state_seen == R_ACK)
         w_state <= W_CLEAR;
-    end else if (wr_rst | (r_state_seen == R_PEND)) begin
+    end else if (r_state_seen == R_PEND) begin
       w_state <= W_REQ;
     end
   end
@@ -144,16 +150,24 @@ module cred_fifo (
   );
 
   // Flush sequence
+  // A read-side reset keeps R_ACK and takes any other state, R_EXIT and an
+  // unknown power-up state included, to R_PEND, or to R_ACK once the write
+  // side requests.
   always @(posedge rd_clk) begin
-    if (r_state == R_ACK) begin
-      if (!w_request_seen & !rd_rst)
+    if (rd_rst) begin
+      if ((r_state == R_ACK) | w_request_seen)
+        r_state <= R_ACK;
+      else
+        r_state <= R_PEND;
+    end else if (r_state == R_ACK) begin
+      if (!w_request_seen)
         r_state <= R_EXIT;
     end else if (r_state == R_PEND) begin
       if (w_request_seen)
         r_state <= R_ACK;
     end else if (r_state == R_EXIT) begin
       r_state <= R_RUN;
-    end else if (rd_rst | w_request_seen) begin
+    end else if (w_request_seen) begin
       r_state <= R_PEND;
     end
   end

@@ -36,7 +36,8 @@ module ing_link #(
   input  wire         link_up,
   output reg          clear_request,
 
-  output reg  [15:0]  drop_count_gray
+  output reg  [15:0]  drop_count_gray,
+  output reg          drop_hold
 );
 
   localparam [1:0] L_REQ  = 2'd0;
@@ -222,18 +223,35 @@ module ing_link #(
   // ---------------------------------------------------------------------------
 
   reg  [15:0] drop_count;
+  reg  [4:0]  rst_history;
   wire [15:0] drop_count_next;
+  wire [4:0]  rst_rise;
+  wire        gray_frozen;
 
-  assign drop_count_next = drop_count + {15'd0, drop & (drop_count != 16'hffff)};
+  assign drop_count_next = rst ? 16'd0 : drop_count + {15'd0, drop & (drop_count != 16'hffff)};
+
+  always @(posedge clk)
+    drop_count <= drop_count_next;
+
+  // Gray copy clear
+  // The clear at a reset can change several bits of the copy at once. The
+  // copy keeps its value for three edges after the reset rises and then
+  // follows the cleared count, and drop_hold is high from the first of those
+  // edges to two edges after the clear, so that the register port, which
+  // takes no count while it sees drop_hold, never reads a mixed sample. The
+  // margins of two pkt_clk periods cover the crossing's bound of one.
+  always @(posedge clk)
+    rst_history <= {rst_history[3:0], rst};
+
+  assign rst_rise = {rst_history[3:0], rst} & ~rst_history;
+  assign gray_frozen = |rst_rise[2:0];
 
   always @(posedge clk) begin
-    if (rst) begin
-      drop_count <= 16'd0;
-      drop_count_gray <= 16'd0;
-    end else begin
-      drop_count <= drop_count_next;
+    if (!gray_frozen)
       drop_count_gray <= drop_count_next ^ (drop_count_next >> 1);
-    end
   end
+
+  always @(posedge clk)
+    drop_hold <= |rst_rise;
 
 endmodule

@@ -167,6 +167,7 @@ module prudhoe_map #(
   wire         cred_rd_pop;
   wire         cred_wr_flushing;
   wire [15:0]  drop_count_gray;
+  wire         drop_hold;
 
   ing_link #(
     .CLIENTS (CLIENTS)
@@ -193,7 +194,8 @@ module prudhoe_map #(
     .cred_pop          (cred_rd_pop),
     .link_up           (link_up),
     .clear_request     (clear_request),
-    .drop_count_gray   (drop_count_gray)
+    .drop_count_gray   (drop_count_gray),
+    .drop_hold         (drop_hold)
   );
 
   ing_fifo u_ing_fifo (
@@ -242,6 +244,7 @@ module prudhoe_map #(
   wire [12:0]  cfg_cal_length;
   wire         swap_req;
   wire         swap_pending;
+  wire         swap_toggle;
   wire         cal_active;
   wire         cal_win_req;
   wire         cal_win_write;
@@ -315,6 +318,7 @@ module prudhoe_map #(
     .cfg_cal_length (cfg_cal_length),
     .swap_req       (swap_req),
     .swap_pending   (swap_pending),
+    .swap_toggle    (swap_toggle),
     .cal_active     (cal_active),
     .cal_win_req    (cal_win_req),
     .cal_win_write  (cal_win_write),
@@ -564,8 +568,9 @@ module prudhoe_map #(
     .active_a        (mux_active_a),
     .active_b        (mux_active_b),
     .pkt_ready       (ing_ready),
-    .swap_pending    (swap_pending),
-    .drop_count_gray (drop_count_gray)
+    .swap_toggle     (swap_toggle),
+    .drop_count_gray (drop_count_gray),
+    .drop_hold       (drop_hold)
   );
 
 endmodule

@@ -182,8 +182,8 @@ reason = "level handshakes between the packet side, the core and the register po
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ing_link/drop_count_gray"]
-reason = "Gray-coded drop counter read by the register port"
+from   = ["u_ing_link/drop_count_gray", "u_ing_link/drop_hold"]
+reason = "Gray-coded drop counter read by the register port, which takes no count while it sees the hold flag that the packet side raises around the clear at a reset"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -193,8 +193,8 @@ reason   = "the clock select is the mode bit gated by the core reset; it enters 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_ctrl/core_rst", "u_cal_sched/swap_pending", "u_ing_link/ing_ready"]
-reason = "status bits sampled by the register port"
+from   = ["u_core_ctrl/core_rst", "u_cal_sched/swap_toggle", "u_ing_link/ing_ready"]
+reason = "status bits sampled by the register port: the core reset, the swap-done toggle, which changes once for each swap taken and is cleared only while the reset is seen, and ing_ready"
 
 [[crossing]]
 scheme = "qualified"
