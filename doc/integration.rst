@@ -89,7 +89,8 @@ Clock          O1           O0           Shift        Source
 
 The idle core source is timed as well, and it must run during a mode
 change and after a core reset in O0, because the mux switches only while
-both functional clocks run. Every port is timed with a
+both functional clocks run. Both core clocks must also run while the first
+``core_rst_n`` after power-up is held. Otherwise the idle source may stop. Every port is timed with a
 ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load, so the chip drives each
 clock port at least that strongly. ``clk_a``, ``clk_b`` and ``scan_clk``
 each meet one ``BUFx8_ASAP7_75t_SL`` behind the pin, which drives the
@@ -127,8 +128,8 @@ specification, section 2.1).
 
 ``core_rst_n``, ``pkt_rst_n`` and ``odu_rst_n`` assert asynchronously and
 must be held for at least 16 ns, and ``ahb_hresetn`` is synchronous to
-``hclk`` and must be held for two ``hclk`` cycles. Every clock must run
-while a reset is held. Resets can be asserted and released in any order.
+``hclk`` and must be held for two ``hclk`` cycles. The clocks that the mode
+runs must run while a reset is held. Resets can be asserted and released in any order.
 What each reset clears is given in the Prudhoe-MAP specification, section
 3, and the bring-up sequence in the Prudhoe-MAP interface, section 7.2.
 
@@ -146,7 +147,7 @@ core reset returns the core to ``clk_a`` (O1).
 
 Scan uses ``test_mode``, ``test_se``, ``scan_clk``, ``test_si[7:0]`` and
 ``test_so[7:0]``. In function ``test_mode`` is held at 0, which gates the
-chain inputs and outputs. For shift ``test_mode`` and ``test_se`` are 1,
+chain inputs and outputs (``test_so`` reads 0). For shift ``test_mode`` and ``test_se`` are 1,
 the functional clocks are held low, and ``scan_clk`` reaches every scan
 flop. Each chain stays inside one clock domain, so no chain needs a lockup
 latch. The chains of run r21's final database, stitched as in run r14,

@@ -223,7 +223,7 @@ active high.
      - in
      - 1
      - ``scan_clk``
-     - scan shift enable
+     - scan shift enable, 0 in function
    * - ``test_si``
      - in
      - 8
@@ -249,9 +249,11 @@ registered output and serves as flow control only. It falls when the ingress
 FIFO has 8 or fewer free words, which covers the beats already in the input
 registers. It is low while the packet side or the core is in reset or
 clearing, and until one cycle after the credit initialization. Because the
-resets pass through synchronizers, ``ing_ready`` can stay high for up to 2
+resets pass through synchronizers, ``ing_ready``, ``ing_credit_valid`` and
+``ing_credit_init`` can keep their value from before the reset for up to 2
 ``pkt_clk`` edges after ``pkt_rst_n`` is asserted and for up to 6 after
-``core_rst_n`` is asserted. A beat can be
+``core_rst_n`` is asserted. A beat transferred in those edges is discarded,
+and DROP_COUNT may count it. A beat can be
 dropped by the checks of the Prudhoe-MAP specification, section 7.1, but it
 is still transferred.
 
@@ -268,8 +270,8 @@ high for exactly one cycle, with ``ing_credit_valid`` low in that cycle.
 A beat dropped by check 5 of the Prudhoe-MAP specification, section 7.1 (a
 beat without ``ing_sop`` whose client has no open packet), returns the one
 credit that it spent. That credit is returned at the second rising edge
-after the edge that transferred the beat, with the beat's client on
-``ing_credit_client``. Other dropped beats return nothing.
+after the edge that transferred the beat (``ing_credit_valid`` is high at
+that edge), with the beat's client on ``ing_credit_client``. Other dropped beats return nothing.
 
 Beats accepted between the assertion of ``pkt_rst_n`` or ``core_rst_n`` and
 the initialization pulse are discarded with the rest of the client state,
@@ -286,8 +288,8 @@ A block is transferred at a rising edge of ``odu_clk`` where ``egr_valid``
 and ``egr_ready`` are both high. Once ``egr_valid`` is high, it stays high
 and ``egr_data``, ``egr_kind`` and ``egr_mfs`` stay unchanged until the
 block is taken. ``egr_ready`` can change at any edge, and the skid stage of
-the output registers lets it be registered in the framer. Once the egress
-FIFO holds blocks, a block is transferred in every cycle in which
+the output registers lets it be registered in the framer. From the first
+block after a flush on, a block is transferred in every cycle in which
 ``egr_ready`` is high.
 
 ``egr_valid`` falls at the first ``odu_clk`` edge after ``odu_rst_n`` is
@@ -296,7 +298,9 @@ asserted, because the reset synchronizer asserts asynchronously, and after
 low until the egress FIFO flush is complete. A block
 transferred between the assertion of either reset and the fall of
 ``egr_valid`` belongs to the time before the reset. After a core reset the
-first block is position 0 with ``egr_mfs`` set.
+first block is position 0 with ``egr_mfs`` set. When ``odu_rst_n`` follows
+a core reset before position 0 has been taken, the rule of ``odu_rst_n``
+applies.
 
 
 5 Register port
@@ -316,14 +320,17 @@ stays low until the core answers. The number of wait states is then not
 fixed. It depends on the core clock, on a mux switch in progress and, for a
 CAL access, on a calendar swap at the multiframe boundary (section 6).
 
-An ERROR response takes two cycles, the first with ``ahb_hresp`` high and
+An ERROR response follows one wait state, or the wait for the core, and
+takes two cycles, the first with ``ahb_hresp`` high and
 ``ahb_hreadyout`` low, the second with both high. A write that gets ERROR
 changes nothing. The port answers ERROR in the following cases:
 
 * an address that is not in the register map,
 * ``ahb_hsize`` other than a word,
 * an access to a core-served register or window while the core reset is
-  seen on ``hclk``,
+  seen on ``hclk`` (from its assertion until at most four ``hclk`` cycles
+  after its release; accesses during the residue clear that follows wait
+  and are served),
 * an access still waiting for the core when ``core_rst_n`` is asserted.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
@@ -366,7 +373,7 @@ reset that sets it.
      - RW
      - 0x0, ``core_rst_n``
      - 0 request a swap when written with 1, and swap pending when read,
-       1 active calendar (0 ``u_cal0``, 1 ``u_cal1``)
+       1 active calendar (read-only, 0 ``u_cal0``, 1 ``u_cal1``)
    * - 0x0010
      - STATUS
      - RO
@@ -392,7 +399,7 @@ reset that sets it.
      - PERF_HELD
      - RO
      - 0x0, ``core_rst_n``
-     - 31:0 held cycles (no position issued for lack of egress room)
+     - 31:0 held cycles (no position issued for lack of egress room alone)
    * - 0x0028
      - PERF_BLOCKS
      - RO
@@ -431,10 +438,11 @@ and the ingress FIFO has room. Bit 0 is 1 from the assertion of
 ``core_rst_n`` or ``pkt_rst_n`` until the residue clear and the flushes of
 the crossings that follow it have finished. Bit 3 follows ``ing_ready``, so
 it also falls with flow control.
-STATUS bits reach ``hclk`` through synchronizers and lag the core by a few
+STATUS bits reach ``hclk`` through synchronizers and lag the core by at most four
 ``hclk`` cycles.
 
-An IRQ_STATUS bit is set when its event reaches ``hclk``: swap done when a
+An IRQ_STATUS bit is set when its event reaches ``hclk``, within four
+``hclk`` cycles of the event: swap done when a
 swap takes effect, beat dropped at each change of the drop count (a clear
 by ``pkt_rst_n`` included, and none once the count has saturated), and mode change done
 when a mux switch completes. ``ahb_irq`` is high while any bit set in
@@ -517,11 +525,12 @@ so.
        cycle is not counted.
    * - MODE write during a mux switch
      - The mux follows the last value written, and every switch is glitch
-       free. A mode change with traffic running is outside the
-       specification.
+       free. How often the mode change done bit is then set is free. A mode
+       change with traffic running is outside the specification.
    * - Credit return against the credit initialization
-     - No credit is returned between a reset and the initialization, and
-       none from before the reset after it.
+     - No credit is returned from the end of the reset's first 2 or 6
+       ``pkt_clk`` edges (section 3.1) until the initialization, and none
+       from before the reset after it.
    * - Releases of several resets
      - The order is free. The credit initialization follows the last
        release of ``pkt_rst_n`` and ``core_rst_n``.
@@ -538,8 +547,10 @@ so.
 ``hclk`` from the fabric and ``scan_clk`` from the tester. All six are
 asynchronous to each other. Both ``clk_a`` and ``clk_b`` must run during a
 mode change, and after a core reset in O0, because the mux switches only
-while both of its functional clocks run. ``odu_clk`` changes its rate only
-while ``egr_ready`` is low. The mode change and calendar swap procedures are
+while both of its functional clocks run. Both core clocks must also run
+while the first ``core_rst_n`` after power-up is held. Otherwise the idle
+source may stop. ``odu_clk`` changes its rate only while ``egr_ready`` is
+low (it may stop for a while or change at an edge). The mode change and calendar swap procedures are
 in the Prudhoe-MAP specification, section 10.
 
 7.2 Reset ordering and bring-up
@@ -547,7 +558,7 @@ in the Prudhoe-MAP specification, section 10.
 
 Resets can be asserted and released in any order. The minimum lengths are
 16 ns for ``core_rst_n``, ``pkt_rst_n`` and ``odu_rst_n`` and two ``hclk``
-cycles for ``ahb_hresetn``, with every clock running. The block is brought up
+cycles for ``ahb_hresetn``, with the clocks that the mode runs running. The block is brought up
 in the following steps:
 
 #. Assert every reset for its minimum length, then release them.
@@ -593,6 +604,7 @@ clock skew at those registers.
 7.4 Test
 --------
 
-``test_mode`` is held at 0 in function and at 1 for scan. With ``test_mode``
+``test_mode`` and ``test_se`` are held at 0 in function, and ``test_mode``
+is held at 1 for scan. With ``test_mode``
 and ``test_se`` at 1, ``scan_clk`` shifts the eight chains from ``test_si``
 to ``test_so``, and the functional clocks are held low.

@@ -199,8 +199,8 @@ first.
        ``u_egr_fifo/side_mem`` to ``odu_clk``, ``o1`` and ``o0``
      - FIFO words in flops to their readers, 584 and 3 endpoints, which
        this bound takes from E6
-     - A word is written a write edge before the Gray pointer moves, and is
-       read only after the pointer has passed two destination flops.
+     - A word is written on the same edge as its Gray pointer and is read
+       only after the pointer has passed two destination flops.
      - Between clocks. The hold cut of E7 applies.
    * - E11
      - Maximum delay of one ``hclk`` period, clock latency ignored, from
@@ -417,8 +417,8 @@ are all in ``just_eng``, and ``client_buf`` keeps its own copy of the
 registered decision for the banks and credits.
 
 S0 issues a position only when the egress FIFO, as seen from its write side,
-has room for the blocks already in flight plus one. A cycle in which this
-stops the issue is a held cycle. A JUST window access, read or write, takes
+has room for the blocks already in flight plus one. A cycle in which only
+this stops the issue is a held cycle. A JUST window access, read or write, takes
 one S0 cycle in which no position is issued, and position 0 can wait for a
 calendar window access as given in the Prudhoe-MAP interface, section 6.
 
@@ -487,7 +487,9 @@ GFP stream with its own scrambler.
 A frame is a 4-byte core header followed by a payload area of PLI bytes.
 The payload area is a 4-byte payload header and the packet, and carries no
 payload FCS. The fields of the two frame types that the mapper generates are
-given below. Idle frames (PLI 0) are never generated.
+given below. Idle frames (PLI 0) are never generated. The null frame is
+padding, which the far-end GFP sink must discard (its UPI 0x00 is reserved
+in G.7041).
 
 ============== ================================ =================================
 Field          Packet frame                     Null frame
@@ -593,8 +595,9 @@ because the copy never lost it.
 
 Beats of different clients interleave, because four credits cannot carry a
 long packet in one piece. The switch sends a client's beats in bursts of at
-least two consecutive beats, and only the last beat of a packet may travel
-alone. The mapper does not check the rule, but it needs it for rate,
+least two consecutive beats (successive transfers of the client with no beat
+of another client between them; a burst may run on into the client's next
+packet), and only the last beat of a packet may travel alone. The mapper does not check the rule, but it needs it for rate,
 because the encapsulator reads and writes back a client's residue once per
 burst.
 
@@ -606,8 +609,9 @@ the crossings are flushed. The mapper then drives ``ing_credit_init`` for
 exactly one ``pkt_clk`` cycle, at most 1 us after the last of these resets
 is released, and ``ing_ready`` rises one ``pkt_clk`` cycle later at the
 earliest. The switch sets every client's credits to four on that pulse. No
-credit is returned between the reset and the pulse, and no credit that
-belongs to the time before the reset is returned after it.
+credit is returned from the end of the reset's first 2 or 6 ``pkt_clk``
+edges (Prudhoe-MAP interface, section 3.1) until the pulse, and no credit
+that belongs to the time before the reset is returned after it.
 
 Either reset also clears the input register and every open flag in
 ``ing_link``, and the pulse clears the flags again. A packet that the reset
@@ -745,7 +749,7 @@ calendar swap (section 10.2).
 ---------------
 
 A client is given at most two positions in any window of W consecutive
-positions, and W is 24. The rule keeps a backlogged client supplied at every
+positions (windows wrap from position N - 1 to position 0), and W is 24. The rule keeps a backlogged client supplied at every
 position while the switch sends bursts of exactly two beats, which is the
 least that section 7.3 allows.
 
@@ -758,7 +762,7 @@ those blocks as long as each block read is replaced within W positions. Four
 adjacent positions are not served even with a long gap between them. With
 64-byte packets and an 8-byte residue at the start, four adjacent positions
 in every 128 carry 4, 3 and 2 data blocks in turn, and the testbench counts
-121 data blocks in 160 such positions.
+121 data blocks in 160 such positions, counted from a group of four.
 
 W follows from the time in which a block read is replaced. The following
 table gives its parts as measured in the testbench in O1.
@@ -1147,8 +1151,8 @@ section 3. The runs cover the following:
 * sustained workloads in O1 at the specified clocks and in O0, which print
   the blocks written per 1,000 core cycles in which the egress FIFO had room
   (``core_blocks_per_kcycle``, at least 995 in both) and give the activity
-  for power, and which check that a block moves on every ``odu_clk`` cycle
-  while ``egr_ready`` is high once the egress FIFO has filled,
+  for power, and which check that, from the first block after a flush on,
+  a block is transferred in every cycle in which ``egr_ready`` is high,
 * each reset alone in mid-traffic, resets at their minimum length alone and
   together from a random start and in each cycle of a transfer between
   clocks, and an access or transfer in the first cycle after each reset,
