@@ -382,7 +382,8 @@ SIGNOFF_JOBS  := 10
 CHECK_CORES   := 4
 OWN_CHECKS  := check-clock-tree check-vt-share check-utilization checks-negative \
                sim-four-state sim-scan-shift sim-mux-switch sim-mux-select sim-negative \
-               check-floorplan check-floorplan-negative reports
+               sim-start-state sim-drop-count-skew sim-bench-extra sim-release-faults \
+               sim-faults-negative check-floorplan check-floorplan-negative reports
 
 # The views come first, since the command compares the committed LEF and
 # Liberty with the rebuilt ones.
@@ -421,6 +422,7 @@ CI_DB := $(BUILD_DIR)/3_3_stitched.odb
 ci:
 	python3 -m pytest -q tests
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench
+	$(MAKE) sim-start-state sim-drop-count-skew sim-bench-extra
 	$(MAKE) check-stage early check-floorplan check-floorplan-negative clock-gate-libs-negative \
 	    CHECK_DB=$(CI_DB) EARLY_OUT=build/signoff_ci_early
 

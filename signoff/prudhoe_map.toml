@@ -205,3 +205,14 @@ reason = "request and response words held stable while the synchronized request 
 scheme = "qualified"
 from   = ["u_egr_fifo/side_mem*", "u_cred_fifo/entry"]
 reason = "FIFO words in flops, read only behind the synchronized write pointer"
+
+# -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# The swap-done and mode-change-done interrupts at the edges of their events,
+# with no traffic, beside the design's twelve runs
+[[extra_bench]]
+top      = "prudhoe_map_tb_events"
+files    = ["tb/prudhoe_map_bench_pkg.sv", "tb/prudhoe_map_tb_events.sv"]
+plusargs = ["+test=swap_phase +seed=21", "+test=mode_change +seed=22"]

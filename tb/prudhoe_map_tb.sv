@@ -683,6 +683,19 @@ module prudhoe_map_tb;
     join_none
   endtask
 
+  // The egress FIFO has finished the flush for odu_rst_n and waits for its
+  // read side when the core reset comes, and must flush again for it.
+  task automatic core_reset_in_odu_reset();
+    note("odu_rst_n asserted, core_rst_n asserted and released inside it");
+    open_reset_window();
+    framer.egress_cut($realtime + 1.0e6);
+    odu_rst_n = 1'b0;
+    #150;
+    core_reset($urandom_range(24, 16));
+    #($urandom_range(100, 50));
+    odu_rst_n = 1'b1;
+  endtask
+
   // ahb_hresetn is synchronous; it is driven at falling edges of hclk.
   task automatic ahb_reset(int cycles);
     @(negedge hclk);

@@ -383,6 +383,14 @@
     odu_reset(20.0);
     #3000;
 
+    // core, inside an egress reset, with traffic on eight clients
+    queue_all(0, 8, 6, 1, 500);
+    #1000;
+    core_reset_in_odu_reset();
+    bring_up(0);
+    expect_first_beat_taken();
+    #3000;
+
     // register port, with accesses in the first cycle after it
     ahb_reset_then_access(2, REG_IRQ_ENABLE, 32'h5);
     ahb_reset_then_access(3, REG_CAL_LENGTH, calendar_length);
