@@ -416,7 +416,9 @@ reset that sets it.
      - RO
      - 0x0, ``pkt_rst_n``
      - 15:0 beats dropped by the ingress checks, saturating at 65,535,
-       read on ``hclk`` through a Gray-coded copy
+       read on ``hclk`` through a Gray-coded copy, which keeps the old
+       count for up to 6 ``pkt_clk`` edges and four ``hclk`` cycles after
+       ``pkt_rst_n`` is asserted
    * - 0x1000 to 0x13FC
      - JUST[c]
      - RW

@@ -8,6 +8,8 @@ The picture shows run r20's final layout (north up): the 13 macros, the logic of
 
 ## Status
 
+The RTL at this commit is not the RTL of release 1.0. Commit e4d2b64 mends four faults of release 1.0: a reset of a FIFO's write side lost while the flush handshake waited in W_DONE, which let blocks from before a core reset reach the framer and left a random write pointer after power-up; the swap-done and mode-change-done interrupts, which a short event could miss; and the drop count's Gray copy, which changed several bits at once at `pkt_rst_n`. Every test of the mends fails on release 1.0 and passes on this RTL ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), section 1). Run r23 lays out this RTL with release 1.0's flow, and its stages have reached the global routing. **This RTL has no routed layout and no sign-off yet.** Every layout figure below is release 1.0's, of the old RTL.
+
 Release 1.0 is commit 6119cf1, with run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) behind it. Run r22 built every stage again from an empty build folder with `make signoff` from a clean clone (at commit f8719ce, whose stages the later commits leave unchanged: every stage's content stamp still matched at 6119cf1), and every stage whose figures are on record gave them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min, while `make views` rebuilt the committed LEF and Liberty models byte-identical. From the same clone at commit 6119cf1, `make signoff` ran the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF beside every own check, simulation and timing report, and `make release` (`signoff run --release`) followed. The layout is the run of record's: run r18's placement and clock tree with the ECO on its routes, run r20's last ECO with a routing of only the changed nets ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and run r21's threshold-voltage swaps that change no wire ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)). On run r22:
 
 - the sign-off command's verdict is SIGNOFF PASS (29 checks), and the release run's is SIGNOFF PASS as well (30 checks, every figure equal to [runs/signoff.csv](runs/signoff.csv));
@@ -17,14 +19,15 @@ Release 1.0 is commit 6119cf1, with run r22 ([runs/r22_rebuild.rst](runs/r22_reb
 
 **The block is not signed off against its whole specification**: the sign-off command passes it, but it misses the specification's core clock insertion target, and that miss is open. Every tree design on record has missed it (seven at the tree stage and two global routings in runs r16 and r17, none below 426 ps at the tree stage, and the routed trees of runs r14, r16 and r18); the tree is run r18's. A top that balances its clocks against the block should take the latencies in [doc/integration.rst](doc/integration.rst), section 3.
 
-The following table gives the targets against the measured results. Runs r10 to r22 use the frozen RTL of commit e7aef33. Run r22's figures come from `make signoff` at commit 6119cf1 on the databases that run r22 built; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a), and the simulations that read only the RTL.
+The following table gives the targets against the measured results. Runs r10 to r22 use the RTL of commit e7aef33, which is release 1.0's. Run r22's figures come from `make signoff` at commit 6119cf1 on the databases that run r22 built; figures of earlier runs name their run and commit: run r10 and r16 (flow of commit eb1c880, where `make signoff` ran at commit d0e146a). Figures of the mended RTL (commit e4d2b64 and later) come from the simulations that read only the RTL or the synthesized netlist, and name their commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) | `make signoff`, r22, 6119cf1 |
-| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `make signoff`, r22, 6119cf1 |
-| Coverage, lines and branches | at least 90% | 99.6% of lines, 99.5% of branches | `make signoff`, r22, 6119cf1 |
-| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20) | `make signoff`, r22, 6119cf1 |
+| Bench on RTL, every run | pass | 12 of 12 runs pass (20 of 20 items) on the mended RTL; release 1.0 fails `test=resets` | `signoff run --only lock,design,bench,coverage,mutants`, e4d2b64 |
+| Throughput, `bench_min_core_blocks_per_kcycle` | at least 995 | 999 | `signoff run --only ...`, e4d2b64 |
+| Coverage, lines and branches | at least 90% | 99.1% of lines, 98.0% of branches (release 1.0: 99.6% and 99.5%) | `signoff run --only ...`, e4d2b64 |
+| Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20); the three survivors of every run since r16 | `signoff run --only ...`, e4d2b64 |
+| Tests of the mended faults | fail on release 1.0, pass on the mended RTL | all six: the `resets` run, the extra bench's `swap_phase` and `mode_change`, `sim-start-state` (400 seeds), `sim-drop-count-skew` and the four-state check | r23, section 1, e4d2b64 and 6e86cdb |
 | Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r22, 6119cf1 |
 | Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r22, 6119cf1 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
@@ -47,7 +50,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Timing reports, every mode at SS, TT and FF | built from the final database | WNS and worst hold of each of the nine sessions equal sign-off's to 0.01 ps (r22 at db5fc74: `shift` hold at TT +10.2 ps against sign-off's +16.3 ps, design review finding 35) | `make reports` in `make signoff`, r22, 6119cf1 |
 | Liberty models against flat timing | compared, a few arcs of each model | 76 arcs timed on both sides; the models favour the parent by up to 12.7 ps on input setup and hold, 4.4 ps on the latest and 24.2 ps on the earliest output arrival (cause not traced) | `make views-compare`, r22, 618b5af |
 | Scan shift simulation | every chain | 8 chains, 12,602 flops, every bit, on the final database | `make signoff`, r22, 6119cf1 |
-| Four-state reset simulation | no control output unknown | pass | `make signoff`, r22, 6119cf1 |
+| Four-state reset simulation | no control output unknown | pass on the mended RTL's synthesized netlist with the cell and macro models (14.5 us: resets, bring-up, traffic on four clients); release 1.0's netlist fails, with `egr_valid`, `egr_kind`, `egr_mfs`, `ing_ready`, `ing_credit_*` and `ahb_irq` unknown to the end (run r22's pass was of the RTL, where unknown conditions fell into reset branches) | `make sim-four-state`, 6e86cdb |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass (4 passed) | `.ci/run` at 6119cf1 |
 
 In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit.
@@ -56,7 +59,7 @@ Figures for paths through the macros rest on their typical-only views and are es
 
 ## RTL freeze
 
-The RTL is frozen at commit e7aef33. At that commit synthesis gives 72,468 standard cells of 9,464.7 um2 (9,704.7 um2 in the floorplan database, whose measure of the same netlist is 2.5% larger) and 13 macros of 15,318.0 um2 (`build/prudhoe_map/reports/synth_stat.txt`). With 224.7 um2 of taps, 52% starting utilization at 4:1 with the long axis north-south gives a core of 110.16 x 440.64 um and a die of 114.48 x 444.96 um (a margin of 2.16 um for the pins), which `flow/scripts/floorplan.tcl` draws. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL was frozen at commit e7aef33, and release 1.0 is built from it. Commit e4d2b64 changes it for the four faults above, each shown by a failing test. At that commit synthesis gives 72,468 standard cells of 9,464.7 um2 (9,704.7 um2 in the floorplan database, whose measure of the same netlist is 2.5% larger) and 13 macros of 15,318.0 um2 (`build/prudhoe_map/reports/synth_stat.txt`). With 224.7 um2 of taps, 52% starting utilization at 4:1 with the long axis north-south gives a core of 110.16 x 440.64 um and a die of 114.48 x 444.96 um (a margin of 2.16 um for the pins), which `flow/scripts/floorplan.tcl` draws. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI. The cell count of the mended RTL is 72,232 cells of 24,769.9 um2 with the macros (run r23).
 
 ## Tools
 
@@ -70,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its stage checks, `signoff run --early` on that database, the floorplan check together with its negative case, and the negative case of the rule that writes the reports' sequential libraries.
+It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,design,bench,coverage,mutants`, the tests of the mended faults that read the RTL (`sim-start-state`, `sim-drop-count-skew`, `sim-bench-extra`), the flow through global placement and scan stitching with its stage checks, `signoff run --early` on that database, the floorplan check together with its negative case, and the negative case of the rule that writes the reports' sequential libraries.
 
 | Target | Does |
 |---|---|
@@ -84,8 +87,10 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on run r18's routes, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
-| `make sim-four-state sim-scan-shift sim-mux-switch sim-mux-select` | own simulations |
-| `make checks-negative sim-negative` | each own check on its bad input, which must fail |
+| `make sim-four-state sim-scan-shift sim-mux-switch sim-mux-select` | own simulations; the four-state one runs on the synthesized netlist with the kit's cell models and the macro models |
+| `make sim-start-state sim-drop-count-skew sim-bench-extra` | the tests of the mended faults outside the sign-off bench: random power-up state with the FIFOs' flush states forced, the drop count's Gray bits skewed into the register port, and the extra bench of the swap and mode change interrupts; `VERIFY_RTL` runs them on another RTL folder |
+| `make sim-release-faults` | every test of the mended faults on release 1.0's RTL (commit 6119cf1, by `git archive`), each of which must fail with its message |
+| `make checks-negative sim-negative sim-faults-negative` | each own check on its bad input, which must fail |
 | `make image` | layout picture of the placed database |
 | `make image-routed` | picture of the routing layers of the final GDS |
 | `make image-units` | picture of the final layout with each unit's logic in its own colour, the macros and the core trunk |
@@ -108,6 +113,8 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `tb/` | self-checking testbench, and the model of the two-clock 64x64 register file |
 | `model/` | reference model of the mapping in Python |
 | `tests/` | model tests, and test inputs in `tests/cases/` |
+| `verify/` | own simulations: four-state reset, scan shift, clock mux, and the tests of the mended faults |
+| `checks/` | own layout checks on the final database |
 | `constraints/` | SDC of the modes `o1`, `o0` and `shift`, in ps and fF |
 | `flow/` | ORFS synthesis settings, the Tcl stages, and the pins that the router found without an access point in the run of record (`flow/access_pins`) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
