@@ -8,54 +8,22 @@ module prudhoe_map_tb;
   import prudhoe_map_bench_pkg::*;
 
   // ---------------------------------------------------------------------------
-  // Register map
+  // Calendar size
   // ---------------------------------------------------------------------------
 
-  localparam logic [15:0] REG_ID           = 16'h0000;
-  localparam logic [15:0] REG_CONTROL      = 16'h0004;
-  localparam logic [15:0] REG_CAL_LENGTH   = 16'h0008;
-  localparam logic [15:0] REG_CAL_SWAP     = 16'h000C;
-  localparam logic [15:0] REG_STATUS       = 16'h0010;
-  localparam logic [15:0] REG_IRQ_STATUS   = 16'h0014;
-  localparam logic [15:0] REG_IRQ_ENABLE   = 16'h0018;
-  localparam logic [15:0] REG_PERF_CYCLES  = 16'h0020;
-  localparam logic [15:0] REG_PERF_HELD    = 16'h0024;
-  localparam logic [15:0] REG_PERF_BLOCKS  = 16'h0028;
-  localparam logic [15:0] REG_PERF_CONTROL = 16'h002C;
-  localparam logic [15:0] REG_DROP_COUNT   = 16'h0030;
-  localparam logic [15:0] WINDOW_JUST      = 16'h1000;
-  localparam logic [15:0] WINDOW_CAL       = 16'h8000;
-
-  localparam logic [31:0] ID_VALUE = 32'h5052_4D31;
   localparam int MAX_POSITIONS = 8192;
 
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
 
-  real period_a   = 0.941176;
-  real period_b   = 1.607510;
-  real period_pkt = 1.28;
-  real period_odu = 1.5625;
-  real period_h   = 4.0;
-  real period_scan = 10.0;
+  `include "prudhoe_map_tb_clocks.svh"
 
-  logic clk_a = 1'b0;
-  logic clk_b = 1'b0;
-  logic pkt_clk = 1'b0;
-  logic odu_clk = 1'b0;
-  logic hclk = 1'b0;
-  bit   hclk_stopped;
-  logic scan_clk = 1'b0;
+  bit hclk_stopped;
 
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
-
-  logic         core_rst_n = 1'b0;
-  logic         pkt_rst_n = 1'b0;
-  logic         odu_rst_n = 1'b0;
-  logic         ahb_hresetn = 1'b0;
 
   logic         ing_valid;
   logic [127:0] ing_data;
@@ -64,83 +32,14 @@ module prudhoe_map_tb;
   logic [3:0]   ing_empty;
   logic [7:0]   ing_client;
   logic [13:0]  ing_length;
-  logic         ing_ready;
-  logic         ing_credit_valid;
-  logic [7:0]   ing_credit_client;
-  logic         ing_credit_init;
 
-  logic         egr_valid;
-  logic [127:0] egr_data;
-  logic [1:0]   egr_kind;
-  logic         egr_mfs;
   logic         egr_ready;
-
-  logic         ahb_hsel = 1'b0;
-  logic [15:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = 2'b00;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize = 3'b010;
-  logic [31:0]  ahb_hwdata = '0;
-  logic         ahb_hready;
-  logic [31:0]  ahb_hrdata;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
-  logic         ahb_irq;
-
-  logic         test_mode = 1'b0;
-  logic         test_se = 1'b0;
-  logic [7:0]   test_si = '0;
-  logic [7:0]   test_so;
-
-  assign ahb_hready = ahb_hreadyout;
 
   // ---------------------------------------------------------------------------
   // Design and models
   // ---------------------------------------------------------------------------
 
-  prudhoe_map dut (
-    .clk_a             (clk_a),
-    .clk_b             (clk_b),
-    .pkt_clk           (pkt_clk),
-    .odu_clk           (odu_clk),
-    .hclk              (hclk),
-    .scan_clk          (scan_clk),
-    .core_rst_n        (core_rst_n),
-    .pkt_rst_n         (pkt_rst_n),
-    .odu_rst_n         (odu_rst_n),
-    .ing_valid         (ing_valid),
-    .ing_data          (ing_data),
-    .ing_sop           (ing_sop),
-    .ing_eop           (ing_eop),
-    .ing_empty         (ing_empty),
-    .ing_client        (ing_client),
-    .ing_length        (ing_length),
-    .ing_ready         (ing_ready),
-    .ing_credit_valid  (ing_credit_valid),
-    .ing_credit_client (ing_credit_client),
-    .ing_credit_init   (ing_credit_init),
-    .egr_valid         (egr_valid),
-    .egr_data          (egr_data),
-    .egr_kind          (egr_kind),
-    .egr_mfs           (egr_mfs),
-    .egr_ready         (egr_ready),
-    .ahb_hresetn       (ahb_hresetn),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (ahb_hsize),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hready),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_irq           (ahb_irq),
-    .test_mode         (test_mode),
-    .test_se           (test_se),
-    .test_si           (test_si),
-    .test_so           (test_so)
-  );
+  `include "prudhoe_map_tb_dut.svh"
 
   prudhoe_map_tb_switch switch_model (
     .pkt_clk           (pkt_clk),
@@ -733,22 +632,6 @@ module prudhoe_map_tb;
       fail($sformatf("read after ahb_hresetn gave 0x%08h (error %0d), 0x%08h written", rdata, error, value));
   endtask
 
-  task automatic power_on();
-    core_rst_n = 1'b0;
-    pkt_rst_n = 1'b0;
-    odu_rst_n = 1'b0;
-    ahb_hresetn = 1'b0;
-    #40;
-    repeat (3) @(negedge hclk);
-    ahb_hresetn = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    odu_rst_n = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    pkt_rst_n = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    core_rst_n = 1'b1;
-  endtask
-
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -764,15 +647,8 @@ module prudhoe_map_tb;
   int limit_us;
 
   initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      period_a = period;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload_o1";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
     limit_us = 200;
-    void'($value$plusargs("limit_us=%d", limit_us));
+    read_run_args("workload_o1");
     $display("note: run %s, seed %0d, clk_a period %0.6f ns", test_name, seed, period_a);
 
     power_on();
@@ -794,23 +670,7 @@ module prudhoe_map_tb;
     finish_run();
   end
 
-  // Stop soon after the first failure, so that failing runs stay short.
-  initial begin
-    forever begin
-      #100;
-      if (errors > 0) begin
-        #2000;
-        finish_run();
-      end
-    end
-  end
-
-  initial begin
-    #1;
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run did not finish within %0d us", limit_us));
-    finish_run();
-  end
+  `include "prudhoe_map_tb_control.svh"
 
   task automatic finish_run();
     if (errors == 0)

@@ -8,16 +8,8 @@ module prudhoe_map_tb_events;
   import prudhoe_map_bench_pkg::*;
 
   // ---------------------------------------------------------------------------
-  // Register map
+  // Block kinds
   // ---------------------------------------------------------------------------
-
-  localparam logic [15:0] REG_CONTROL      = 16'h0004;
-  localparam logic [15:0] REG_CAL_LENGTH   = 16'h0008;
-  localparam logic [15:0] REG_CAL_SWAP     = 16'h000C;
-  localparam logic [15:0] REG_STATUS       = 16'h0010;
-  localparam logic [15:0] REG_IRQ_STATUS   = 16'h0014;
-  localparam logic [15:0] REG_IRQ_ENABLE   = 16'h0018;
-  localparam logic [15:0] REG_PERF_BLOCKS  = 16'h0028;
 
   localparam logic [1:0] KIND_STUFF    = 2'b01;
   localparam logic [1:0] KIND_OVERHEAD = 2'b10;
@@ -26,60 +18,25 @@ module prudhoe_map_tb_events;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  real period_a    = 0.941176;
-  real period_b    = 1.607510;
-  real period_pkt  = 1.28;
-  real period_odu  = 1.5625;
-  real period_h    = 4.0;
-  real period_scan = 10.0;
-
-  logic clk_a = 1'b0;
-  logic clk_b = 1'b0;
-  logic pkt_clk = 1'b0;
-  logic odu_clk = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
+  `include "prudhoe_map_tb_clocks.svh"
 
   // Each clock starts at a phase drawn from the seed, since the domains are
   // asynchronous.
   real phase [6];
   bit  phases_drawn;
 
-  initial begin
+  task automatic run_clock(ref logic clock, ref real period, input int index);
     wait (phases_drawn);
-    #(phase[0] * period_a);
-    forever #(period_a / 2.0) clk_a = ~clk_a;
-  end
+    #(phase[index] * period);
+    forever #(period / 2.0) clock = ~clock;
+  endtask
 
-  initial begin
-    wait (phases_drawn);
-    #(phase[1] * period_b);
-    forever #(period_b / 2.0) clk_b = ~clk_b;
-  end
-
-  initial begin
-    wait (phases_drawn);
-    #(phase[2] * period_pkt);
-    forever #(period_pkt / 2.0) pkt_clk = ~pkt_clk;
-  end
-
-  initial begin
-    wait (phases_drawn);
-    #(phase[3] * period_odu);
-    forever #(period_odu / 2.0) odu_clk = ~odu_clk;
-  end
-
-  initial begin
-    wait (phases_drawn);
-    #(phase[4] * period_h);
-    forever #(period_h / 2.0) hclk = ~hclk;
-  end
-
-  initial begin
-    wait (phases_drawn);
-    #(phase[5] * period_scan);
-    forever #(period_scan / 2.0) scan_clk = ~scan_clk;
-  end
+  initial run_clock(clk_a, period_a, 0);
+  initial run_clock(clk_b, period_b, 1);
+  initial run_clock(pkt_clk, period_pkt, 2);
+  initial run_clock(odu_clk, period_odu, 3);
+  initial run_clock(hclk, period_h, 4);
+  initial run_clock(scan_clk, period_scan, 5);
 
   // Edge times for planning, with the periods as the simulator rounds them
   realtime hclk_rise;
@@ -103,11 +60,6 @@ module prudhoe_map_tb_events;
   // Design
   // ---------------------------------------------------------------------------
 
-  logic         core_rst_n = 1'b0;
-  logic         pkt_rst_n = 1'b0;
-  logic         odu_rst_n = 1'b0;
-  logic         ahb_hresetn = 1'b0;
-
   logic         ing_valid = 1'b0;
   logic [127:0] ing_data = '0;
   logic         ing_sop = 1'b0;
@@ -115,73 +67,10 @@ module prudhoe_map_tb_events;
   logic [3:0]   ing_empty = '0;
   logic [7:0]   ing_client = '0;
   logic [13:0]  ing_length = '0;
-  logic         ing_ready;
-  logic         ing_credit_valid;
-  logic [7:0]   ing_credit_client;
-  logic         ing_credit_init;
 
-  logic         egr_valid;
-  logic [127:0] egr_data;
-  logic [1:0]   egr_kind;
-  logic         egr_mfs;
   logic         egr_ready = 1'b0;
 
-  logic         ahb_hsel = 1'b0;
-  logic [15:0]  ahb_haddr = '0;
-  logic [1:0]   ahb_htrans = 2'b00;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize = 3'b010;
-  logic [31:0]  ahb_hwdata = '0;
-  logic [31:0]  ahb_hrdata;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
-  logic         ahb_irq;
-
-  logic [7:0]   test_so;
-
-  prudhoe_map dut (
-    .clk_a             (clk_a),
-    .clk_b             (clk_b),
-    .pkt_clk           (pkt_clk),
-    .odu_clk           (odu_clk),
-    .hclk              (hclk),
-    .scan_clk          (scan_clk),
-    .core_rst_n        (core_rst_n),
-    .pkt_rst_n         (pkt_rst_n),
-    .odu_rst_n         (odu_rst_n),
-    .ing_valid         (ing_valid),
-    .ing_data          (ing_data),
-    .ing_sop           (ing_sop),
-    .ing_eop           (ing_eop),
-    .ing_empty         (ing_empty),
-    .ing_client        (ing_client),
-    .ing_length        (ing_length),
-    .ing_ready         (ing_ready),
-    .ing_credit_valid  (ing_credit_valid),
-    .ing_credit_client (ing_credit_client),
-    .ing_credit_init   (ing_credit_init),
-    .egr_valid         (egr_valid),
-    .egr_data          (egr_data),
-    .egr_kind          (egr_kind),
-    .egr_mfs           (egr_mfs),
-    .egr_ready         (egr_ready),
-    .ahb_hresetn       (ahb_hresetn),
-    .ahb_hsel          (ahb_hsel),
-    .ahb_haddr         (ahb_haddr),
-    .ahb_htrans        (ahb_htrans),
-    .ahb_hwrite        (ahb_hwrite),
-    .ahb_hsize         (ahb_hsize),
-    .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
-    .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
-    .ahb_hresp         (ahb_hresp),
-    .ahb_irq           (ahb_irq),
-    .test_mode         (1'b0),
-    .test_se           (1'b0),
-    .test_si           (8'h00),
-    .test_so           (test_so)
-  );
+  `include "prudhoe_map_tb_dut.svh"
 
   // ---------------------------------------------------------------------------
   // Register port master
@@ -319,22 +208,6 @@ module prudhoe_map_tb_events;
         return;
       end
     end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Resets
-  // ---------------------------------------------------------------------------
-
-  task automatic power_on();
-    #40;
-    repeat (3) @(negedge hclk);
-    ahb_hresetn = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    odu_rst_n = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    pkt_rst_n = 1'b1;
-    #($urandom_range(3000) * 0.001);
-    core_rst_n = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -587,14 +460,7 @@ module prudhoe_map_tb_events;
   int limit_us = 200;
 
   initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      period_a = period;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "swap_phase";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    void'($value$plusargs("limit_us=%d", limit_us));
+    read_run_args("swap_phase");
     foreach (phase[i])
       phase[i] = $urandom_range(999) * 0.001;
     phases_drawn = 1'b1;
@@ -609,22 +475,7 @@ module prudhoe_map_tb_events;
     finish_run();
   end
 
-  initial begin
-    forever begin
-      #100;
-      if (errors > 0) begin
-        #2000;
-        finish_run();
-      end
-    end
-  end
-
-  initial begin
-    #1;
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run did not finish within %0d us", limit_us));
-    finish_run();
-  end
+  `include "prudhoe_map_tb_control.svh"
 
   // Nothing is sent, so no credit may come back.
   always @(posedge pkt_clk)

@@ -5,32 +5,27 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=""
+source verify/common/bench_args.sh
+source verify/common/bench_verilator.sh
+
 rtl_dir=rtl
 bench_name=design
-case_file=""
-case_target=""
 runs=""
-while [ $# -gt 0 ]; do
+bench_rtl_option() {
     case $1 in
-        --out)   out=$2; shift 2 ;;
-        --rtl)   rtl_dir=${2%/}; shift 2 ;;
-        --bench) bench_name=$2; shift 2 ;;
-        --case)  case_file=$2; shift 2 ;;
-        --on)    case_target=$2; shift 2 ;;
-        --runs)  runs=$2; shift 2 ;;
-        *) echo "bench_rtl: unknown argument $1"; exit 2 ;;
+        --rtl)   rtl_dir=${2%/} ;;
+        --bench) bench_name=$2 ;;
+        --runs)  runs=$2 ;;
+        *) return 1 ;;
     esac
-done
-test -n "$out" || { echo "bench_rtl: --out DIR is required"; exit 2; }
+}
+read_bench_args bench_rtl bench_rtl_option "$@"
 case $bench_name in
     design|extra) ;;
     *) echo "bench_rtl: --bench is design or extra"; exit 2 ;;
 esac
 
-for tool in verilator python3 make; do
-    command -v $tool >/dev/null || { echo "bench_rtl: missing tool $tool"; exit 1; }
-done
+need_tools bench_rtl verilator python3 make
 
 mkdir -p "$out"
 rm -f "$out"/run.*.log
@@ -61,22 +56,8 @@ read -r -a files <<< "${bench[1]}"
 test -n "$runs" || runs=${bench[2]}
 period=${bench[3]}
 
-# The file list of design.json, read from another RTL folder where one is given
-mapfile -t rtl < <(python3 -c 'import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[len("rtl"):] if name.startswith("rtl/") else name)' "$rtl_dir")
-test ${#rtl[@]} -gt 0 || { echo "bench_rtl: no RTL in design.json"; exit 1; }
-for file in "${rtl[@]}" "${files[@]}"; do
-    test -f "$file" || { echo "bench_rtl: missing $file"; exit 1; }
-done
-
-source verify/defect_case.sh
-if [ -n "$case_file" ]; then
-    apply_defect_case bench_rtl
-fi
-
-verify/asap7_models.sh "$out/models" >/dev/null
-models=("$out"/models/asap7_*.v "$out"/models/fakeram*.v tb/models/fakeregfile_64x64.v)
+design_rtl bench_rtl "${files[@]}"
+bench_models bench_rtl
 
 # -----------------------------------------------------------------------------
 # Build
@@ -86,16 +67,8 @@ models=("$out"/models/asap7_*.v "$out"/models/fakeram*.v tb/models/fakeregfile_6
 # optimized, so its build is left unoptimized.
 optimize=-O1
 test "$bench_name" = design && optimize=-O0
-rm -rf "$out/obj"
-if ! timeout 1800 verilator --binary --timing -j 3 --build-jobs 3 \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --top-module "$top" -Mdir "$out/obj" -Itb \
-        -MAKEFLAGS "OPT_FAST=$optimize OPT_SLOW=-O0 OPT_GLOBAL=$optimize" \
-        "${files[@]}" "${rtl[@]}" "${models[@]}" > "$out/bench_rtl_build.log" 2>&1; then
-    tail -n 20 "$out/bench_rtl_build.log"
-    echo "bench_rtl: build failed, log in $out/bench_rtl_build.log"
-    exit 1
-fi
+verilator_build bench_rtl 1800 $optimize --top-module "$top" -Itb \
+    "${files[@]}" "${rtl[@]}" "${models[@]}"
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -125,8 +98,4 @@ for run in $runs; do
     fi
 done
 
-if [ $failed -gt 0 ]; then
-    echo "bench_rtl: FAIL in $failed of $(echo $runs | wc -w) runs"
-    exit 1
-fi
-echo "bench_rtl: PASS in $(echo $runs | wc -w) runs"
+bench_verdict bench_rtl $failed $(echo $runs | wc -w) runs

@@ -23,30 +23,13 @@ module drop_count_skew_tb;
   integer resets = 60;
   real    phase [0:5];
 
-  `include "bench_clocks.svh"
-
   // ---------------------------------------------------------------------------
-  // Design
+  // Design and reporting
   // ---------------------------------------------------------------------------
 
-  reg core_rst_n = 1'b0;
-  reg pkt_rst_n = 1'b0;
-  reg odu_rst_n = 1'b0;
-  reg ahb_hresetn = 1'b0;
+  localparam string BENCH_TAG = "DROP-SKEW";
 
-  `include "bench_dut.svh"
-
-  // ---------------------------------------------------------------------------
-  // Reporting
-  // ---------------------------------------------------------------------------
-
-  integer errors = 0;
-
-  task fail(input string message);
-    errors = errors + 1;
-    if (errors <= 20)
-      $display("DROP-SKEW FAIL: %0.3f ns: %s", $realtime, message);
-  endtask
+  `include "bench_setup.svh"
 
   // ---------------------------------------------------------------------------
   // Skewed Gray copy

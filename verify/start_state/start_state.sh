@@ -5,31 +5,26 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=""
+source verify/common/bench_args.sh
+source verify/common/bench_verilator.sh
+
 rtl_dir=rtl
-case_file=""
-case_target=""
 first=1
 count=200
 args=""
-while [ $# -gt 0 ]; do
+start_state_option() {
     case $1 in
-        --out)   out=$2; shift 2 ;;
-        --rtl)   rtl_dir=${2%/}; shift 2 ;;
-        --case)  case_file=$2; shift 2 ;;
-        --on)    case_target=$2; shift 2 ;;
-        --first) first=$2; shift 2 ;;
-        --count) count=$2; shift 2 ;;
-        --args)  args=$2; shift 2 ;;
-        *) echo "start_state: unknown argument $1"; exit 2 ;;
+        --rtl)   rtl_dir=${2%/} ;;
+        --first) first=$2 ;;
+        --count) count=$2 ;;
+        --args)  args=$2 ;;
+        *) return 1 ;;
     esac
-done
-test -n "$out" || { echo "start_state: --out DIR is required"; exit 2; }
+}
+read_bench_args start_state start_state_option "$@"
 test "$count" -gt 0 || { echo "start_state: no seeds"; exit 2; }
 
-for tool in verilator python3 make; do
-    command -v $tool >/dev/null || { echo "start_state: missing tool $tool"; exit 1; }
-done
+need_tools start_state verilator python3 make
 
 mkdir -p "$out"
 rm -f "$out"/start_state_seed*.log
@@ -38,36 +33,13 @@ rm -f "$out"/start_state_seed*.log
 # Build
 # -----------------------------------------------------------------------------
 
-# The file list of design.json, read from another RTL folder where one is given
-mapfile -t rtl < <(python3 -c 'import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[len("rtl"):] if name.startswith("rtl/") else name)' "$rtl_dir")
-test ${#rtl[@]} -gt 0 || { echo "start_state: no RTL in design.json"; exit 1; }
-for file in "${rtl[@]}"; do
-    test -f "$file" || { echo "start_state: missing $file"; exit 1; }
-done
-
-source verify/defect_case.sh
-if [ -n "$case_file" ]; then
-    apply_defect_case start_state
-fi
-
-verify/asap7_models.sh "$out/models" >/dev/null
-models=("$out"/models/asap7_*.v "$out"/models/fakeram*.v tb/models/fakeregfile_64x64.v)
+design_rtl start_state
+bench_models start_state
 
 # Unknown start values are left to the run, which fills them from its seed.
-rm -rf "$out/obj"
-if ! timeout 900 verilator --binary --timing -j 3 --build-jobs 3 \
-        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --x-initial unique --x-assign unique \
-        --top-module start_state_tb -Mdir "$out/obj" -Iverify/common \
-        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-        verify/start_state/start_state_tb.sv "${rtl[@]}" "${models[@]}" \
-        > "$out/start_state_build.log" 2>&1; then
-    tail -n 20 "$out/start_state_build.log"
-    echo "start_state: build failed, log in $out/start_state_build.log"
-    exit 1
-fi
+verilator_build start_state 900 -O1 --x-initial unique --x-assign unique \
+    --top-module start_state_tb -Iverify/common \
+    verify/start_state/start_state_tb.sv "${rtl[@]}" "${models[@]}"
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -107,8 +79,4 @@ for seed in $(seq "$first" $((first + count - 1))); do
 done
 
 echo "start_state: $forced of $count seeds started with a forced flush state"
-if [ $failed -gt 0 ]; then
-    echo "start_state: FAIL in $failed of $count seeds"
-    exit 1
-fi
-echo "start_state: PASS in $count seeds"
+bench_verdict start_state $failed "$count" seeds

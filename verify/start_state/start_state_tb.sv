@@ -24,31 +24,13 @@ module start_state_tb;
     roll = $unsigned($random(draw)) % range;
   endfunction
 
-  `include "bench_clocks.svh"
-
   // ---------------------------------------------------------------------------
-  // Design
+  // Design and reporting
   // ---------------------------------------------------------------------------
 
-  // Every reset is asserted before the first clock edge.
-  reg core_rst_n = 1'b0;
-  reg pkt_rst_n = 1'b0;
-  reg odu_rst_n = 1'b0;
-  reg ahb_hresetn = 1'b0;
+  localparam string BENCH_TAG = "START-STATE";
 
-  `include "bench_dut.svh"
-
-  // ---------------------------------------------------------------------------
-  // Reporting
-  // ---------------------------------------------------------------------------
-
-  integer errors = 0;
-
-  task fail(input string message);
-    errors = errors + 1;
-    if (errors <= 20)
-      $display("START-STATE FAIL: %0.3f ns: %s", $realtime, message);
-  endtask
+  `include "bench_setup.svh"
 
   // ---------------------------------------------------------------------------
   // Start states
@@ -66,52 +48,40 @@ module start_state_tb;
 
   string forced = "";
 
+  // Each FIFO draws its pointers, then whether its state is forced.
+  `define FORCE_FLUSH_START(fifo) \
+    pointer = roll(1 << 30); \
+    gray = (roll(2) == 1) ? roll(1 << 30) : pointer ^ (pointer >> 1); \
+    if (roll(2) == 1) begin \
+      force dut.u_``fifo.w_state = W_DONE; \
+      force dut.u_``fifo.r_state = R_ACK; \
+      force dut.u_``fifo.w_bin = pointer; \
+      force dut.u_``fifo.w_gray = gray; \
+      forced = {forced, `" fifo`"}; \
+    end
+
+  `define RELEASE_FLUSH_START(fifo) \
+    release dut.u_``fifo.w_state; \
+    release dut.u_``fifo.r_state; \
+    release dut.u_``fifo.w_bin; \
+    release dut.u_``fifo.w_gray;
+
   task force_start_states();
     integer pointer;
     integer gray;
-    pointer = roll(1 << 30);
-    gray = (roll(2) == 1) ? roll(1 << 30) : pointer ^ (pointer >> 1);
-    if (roll(2) == 1) begin
-      force dut.u_egr_fifo.w_state = W_DONE;
-      force dut.u_egr_fifo.r_state = R_ACK;
-      force dut.u_egr_fifo.w_bin = pointer;
-      force dut.u_egr_fifo.w_gray = gray;
-      forced = {forced, " egr_fifo"};
-    end
-    pointer = roll(1 << 30);
-    gray = (roll(2) == 1) ? roll(1 << 30) : pointer ^ (pointer >> 1);
-    if (roll(2) == 1) begin
-      force dut.u_ing_fifo.w_state = W_DONE;
-      force dut.u_ing_fifo.r_state = R_ACK;
-      force dut.u_ing_fifo.w_bin = pointer;
-      force dut.u_ing_fifo.w_gray = gray;
-      forced = {forced, " ing_fifo"};
-    end
-    pointer = roll(1 << 30);
-    gray = (roll(2) == 1) ? roll(1 << 30) : pointer ^ (pointer >> 1);
-    if (roll(2) == 1) begin
-      force dut.u_cred_fifo.w_state = W_DONE;
-      force dut.u_cred_fifo.r_state = R_ACK;
-      force dut.u_cred_fifo.w_bin = pointer;
-      force dut.u_cred_fifo.w_gray = gray;
-      forced = {forced, " cred_fifo"};
-    end
+    `FORCE_FLUSH_START(egr_fifo)
+    `FORCE_FLUSH_START(ing_fifo)
+    `FORCE_FLUSH_START(cred_fifo)
   endtask
 
   task release_start_states();
-    release dut.u_egr_fifo.w_state;
-    release dut.u_egr_fifo.r_state;
-    release dut.u_egr_fifo.w_bin;
-    release dut.u_egr_fifo.w_gray;
-    release dut.u_ing_fifo.w_state;
-    release dut.u_ing_fifo.r_state;
-    release dut.u_ing_fifo.w_bin;
-    release dut.u_ing_fifo.w_gray;
-    release dut.u_cred_fifo.w_state;
-    release dut.u_cred_fifo.r_state;
-    release dut.u_cred_fifo.w_bin;
-    release dut.u_cred_fifo.w_gray;
+    `RELEASE_FLUSH_START(egr_fifo)
+    `RELEASE_FLUSH_START(ing_fifo)
+    `RELEASE_FLUSH_START(cred_fifo)
   endtask
+
+  `undef FORCE_FLUSH_START
+  `undef RELEASE_FLUSH_START
 
   // ---------------------------------------------------------------------------
   // Link checks
