@@ -77,6 +77,12 @@ R_PEND, and no test catches it, since the credits it could release fall in
 the first edges of a reset, in which the interface lets the outputs keep
 their value.
 
+``signoff run --only gatesim`` on the mended RTL's synthesized netlist and
+on the placed database ``3_5_placed`` (scan inserted, with ``test_se`` and
+``test_mode`` at 0), in place of the final netlist, which does not exist
+yet, passes all 24 items: the twelve runs on both netlists from three
+random starts and from all ones (1,030 s on 3 cores).
+
 The swap and mode change tests are statistical. They do not control the
 phase of the core clock against ``hclk``, and on release 1.0 they failed on
 every seed tried. The start state test forces the W_DONE and R_ACK state
@@ -105,15 +111,31 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
                                    buffers; 27,041 um2 (56%)              buffers
 ``4_3_repaired_o0``     3 min      setup +1.39 ps; hold +12.00 ps; 6      setup +3.32 ps; hold +12.01 ps; 7
                                    hold buffers                           hold buffers
+``5_1_grouted``         42 min     no overflow, 1,298,446 um, 31.73% of   no overflow, 1,313,481 um, 32.07%;
+                                   the resources; setup -298.64 ps       setup -138.54 ps before, -45.42 ps
+                                   before repair, -19.04 ps after; hold   after; hold -32.00 ps; 273 hold
+                                   -1.05 ps; 1,466 hold buffers;          buffers; 27,247 um2
+                                   27,210 um2 (56%)
+``5_2_routed``          33 min     one pass in 32 min 18 s on 12          one pass in 12 min 50 s, 34.4 GB;
+                                   threads, 34.1 GB at its peak; 39,640   40,433 violations; no antenna
+                                   violations; 1,130,996 um, 1,109,153    violation
+                                   vias; no antenna violation
+``5_3_eco_o1``          15 min     setup -44.68 ps and hold -9.40 ps      setup -63.59 ps and hold -18.42 ps
+                                   before; 282 hold buffers; 27,255 um2   before; 226 hold buffers; 27,287 um2
+``5_4_eco_shift``       5 min      setup +2,818 ps and hold -233.94 ps    setup +2,811 ps and hold -164.34 ps
+                                   before; 697 hold buffers; 27,306 um2   before; 581 hold buffers
+``5_5_eco_o0``          6 min      setup +104.12 ps and hold -9.86 ps     setup +39.31 ps and hold -9.54 ps
+                                   before; 59 hold buffers; 27,310 um2    before; 36 hold buffers; 27,332 um2
 ======================= ========== ====================================== ======================================
 
-In ``4_2_repaired_o1`` the worst setup path is again the scan path into
-the core mux's select flop, which sign-off does not time in O1.
+In ``4_2_repaired_o1`` and ``5_1_grouted`` the worst setup path is again
+the scan path into the core mux's select flop (``enable_a``), which
+sign-off does not time in O1.
 
 3 Not run
 =========
 
-The global routing was running when this record was written, and every
-stage after it, the views, ``make signoff`` and ``make release`` are still
+The second detailed routing (``5_6_eco_routed``) was running when this
+record was written, and every stage after it, the views, ``make signoff`` and ``make release`` are still
 to run on this RTL. The README's table keeps release 1.0's layout figures
 until they do.

@@ -28,7 +28,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Coverage, lines and branches | at least 90% | 99.1% of lines, 98.0% of branches (release 1.0: 99.6% and 99.5%) | `signoff run --only ...`, e4d2b64 |
 | Mutants | at least 85% of all, 70% of control | 90% of all (27 of 30), 100% of control (20 of 20); the three survivors of every run since r16 | `signoff run --only ...`, e4d2b64 |
 | Tests of the mended faults | fail on release 1.0, pass on the mended RTL | all six: the `resets` run, the extra bench's `swap_phase` and `mode_change`, `sim-start-state` (400 seeds), `sim-drop-count-skew` and the four-state check | r23, section 1, e4d2b64 and 6e86cdb |
-| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass | `make signoff`, r22, 6119cf1 |
+| Gate-level bench, synthesized and final netlists | pass from three random starts and all ones | 24 of 24 runs pass; on the mended RTL 24 of 24 with the placed database's netlist in place of the final one | `make signoff`, r22, 6119cf1; `signoff run --only gatesim -D stage=3_5_placed`, r23, 3f1f004 |
 | Equivalence, RTL match, structure, crossings | pass | all four pass (with `test_se` and `test_mode` at 0) | `make signoff`, r22, 6119cf1 |
 | Cells, synthesized | at most 100,000 planned, about 50,000 estimated | 72,468 and 13 macros | r10, e7aef33 |
 | Setup and hold after the tree, estimated wires | met | O1 WNS -37.83 ps (the scan path into the mux's select flop, which sign-off does not time in O1), hold +11.69 ps; O0 +3.32 ps and +12.01 ps | r16, eb1c880 |
