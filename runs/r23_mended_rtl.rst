@@ -128,6 +128,13 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
                                    before; 59 hold buffers; 27,310 um2    before; 36 hold buffers; 27,332 um2
 ======================= ========== ====================================== ======================================
 
+The placed database (``make image``, north up) is shown below, with each
+unit's cells in its own colour and the macros in grey. The macros, pins and
+outline are run r22's, since the floorplan scripts are unchanged.
+
+.. image:: images/r23_placed.png
+   :width: 200
+
 In ``4_2_repaired_o1`` and ``5_1_grouted`` the worst setup path is again
 the scan path into the core mux's select flop (``enable_a``), which
 sign-off does not time in O1.
