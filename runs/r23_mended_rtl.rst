@@ -6,8 +6,8 @@ Run r23 lays out the RTL of commit e4d2b64, which mends four faults of
 release 1.0 (section 1), with the flow of release 1.0 unchanged. It was
 started with ``make final`` from a clean clone in an empty build folder on
 a new machine (15 cores of an Intel Xeon at 2.0 GHz), since the build
-folder of run r22 did not survive. Its stages up to the global routing
-have ended (section 2). The detailed routings, the ECO stages, the views,
+folder of run r22 did not survive. Its stages up to the second detailed
+routing, which ended with no violation, have ended (section 2). The detailed routings, the ECO stages, the views,
 the sign-off and the release run have not run yet, so the RTL at this
 commit has no sign-off, and release 1.0 (commit 6119cf1, run r22) remains
 the signed-off layout, of the old RTL.
@@ -126,6 +126,12 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
                                    before; 697 hold buffers; 27,306 um2   before; 581 hold buffers
 ``5_5_eco_o0``          6 min      setup +104.12 ps and hold -9.86 ps     setup +39.31 ps and hold -9.54 ps
                                    before; 59 hold buffers; 27,310 um2    before; 36 hold buffers; 27,332 um2
+``5_6_eco_routed``      138 min    10 passes in 2 h 11 min on 12          9 passes in 56 min, 38.7 GB: 41,651,
+                                   threads, 38.5 GB at its peak: 39,958,  12,112, 11,711, 992, 248, 79, 21, 21
+                                   11,707, 11,339, 659, 152, 24, 19, 17,  and 0 violations; 1,144,262 um,
+                                   17 and 0 violations; 1,132,131 um of   1,153,702 vias
+                                   wire, 1,138,933 vias; no antenna
+                                   violation
 ======================= ========== ====================================== ======================================
 
 The placed database (``make image``, north up) is shown below, with each
@@ -142,7 +148,7 @@ sign-off does not time in O1.
 3 Not run
 =========
 
-The second detailed routing (``5_6_eco_routed``) was running when this
-record was written, and every stage after it, the views, ``make signoff`` and ``make release`` are still
+The clock ECO (``5_7_eco_clock``) was running when this record was
+written, and every stage after it, the views, ``make signoff`` and ``make release`` are still
 to run on this RTL. The README's table keeps release 1.0's layout figures
 until they do.
