@@ -474,7 +474,7 @@ endmodule
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="four_state netlist helpers")
+    parser = argparse.ArgumentParser(description="register list and cell model bench of the four-state check")
     commands = parser.add_subparsers(dest="command", required=True)
 
     state = commands.add_parser("state", help="state references of the bench")
