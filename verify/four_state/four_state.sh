@@ -143,7 +143,7 @@ python3 verify/four_state/netlist.py state --names verify/four_state/state_names
 grep 'unchecked' "$out/state.log" || true
 
 start=$(date +%s)
-if ! icarus "$out/four_state_build.log" -I verify/common -I "$out" -s four_state_tb -o "$out/four_state.vvp" \
+if ! icarus "$out/four_state_build.log" -I verify/common -I tb -I "$out" -s four_state_tb -o "$out/four_state.vvp" \
         verify/four_state/four_state_tb.sv "${design[@]}" "${models[@]}"; then
     echo "four_state: FAIL, build failed"
     exit 1

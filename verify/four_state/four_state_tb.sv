@@ -233,16 +233,7 @@ module four_state_tb;
 
   `include "bench_ahb.svh"
 
-  localparam logic [15:0] REG_ID         = 16'h0000;
-  localparam logic [15:0] REG_CONTROL    = 16'h0004;
-  localparam logic [15:0] REG_CAL_LENGTH = 16'h0008;
-  localparam logic [15:0] REG_CAL_SWAP   = 16'h000C;
-  localparam logic [15:0] REG_STATUS     = 16'h0010;
-  localparam logic [15:0] REG_IRQ_STATUS = 16'h0014;
-  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0018;
-  localparam logic [15:0] REG_PERF       = 16'h0020;
-  localparam logic [15:0] WINDOW_JUST    = 16'h1000;
-  localparam logic [15:0] WINDOW_CAL     = 16'h8000;
+  `include "prudhoe_map_regs.svh"
 
   // Read data must be known and, where given, equal to the expected value
   task ahb_check(input bit write, input [15:0] address, input [31:0] wdata,
@@ -339,14 +330,14 @@ module four_state_tb;
     ahb_check(1'b1, REG_IRQ_ENABLE, 32'h7, 1'b0, 32'd0);
     ahb_check(1'b0, REG_IRQ_ENABLE, 32'd0, 1'b1, 32'h7);
     ahb_check(1'b0, REG_IRQ_STATUS, 32'd0, 1'b0, 32'd0);
-    ahb_check(1'b0, REG_PERF, 32'd0, 1'b0, 32'd0);
+    ahb_check(1'b0, REG_PERF_CYCLES, 32'd0, 1'b0, 32'd0);
 
     bring_up();
     #(traffic_ns);
     sending = 1'b0;
     #(DRAIN_NS);
     ahb_check(1'b0, REG_STATUS, 32'd0, 1'b1, 32'h8);
-    ahb_check(1'b0, REG_PERF, 32'd0, 1'b0, 32'd0);
+    ahb_check(1'b0, REG_PERF_CYCLES, 32'd0, 1'b0, 32'd0);
     checking = 1'b0;
 
     $display("note: %0.3f ns: checked %0d pkt_clk, %0d odu_clk and %0d hclk cycles, %0d register transfers",
