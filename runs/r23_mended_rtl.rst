@@ -6,10 +6,13 @@ Run r23 lays out the RTL of commit e4d2b64, which mends four faults of
 release 1.0 (section 1), with the flow of release 1.0 unchanged. It was
 started with ``make final`` from a clean clone in an empty build folder on
 a new machine (15 cores of an Intel Xeon at 2.0 GHz), since the build
-folder of run r22 did not survive. Its stages up to the second detailed
-routing, which ended with no violation, have ended (section 2). The detailed routings, the ECO stages, the views,
-the sign-off and the release run have not run yet, so the RTL at this
-commit has no sign-off, and release 1.0 (commit 6119cf1, run r22) remains
+folder of run r22 did not survive. Its stages up to the last repairs
+before the last routing (``5_17_last_shift``) have ended (section 2). The
+third routing left setup at -202.64 ps before the last repairs, which
+bring its estimate to -10.09 ps (section 3). The last routing, the
+finish, the views, the sign-off and the release run have not run yet, so
+the RTL at this commit has no sign-off, and release 1.0 (commit 6119cf1,
+run r22) remains
 the signed-off layout, of the old RTL.
 
 1 RTL change
@@ -95,8 +98,10 @@ with it. The four-state check runs on the synthesized netlist
 
 The following table gives each stage that has ended, beside run r22's
 figures for the same stage (release 1.0's RTL). The times are wall-clock,
-with the verification runs of section 1 beside the flow on 3 to 7 of the
-15 cores, and they are about twice run r22's on its machine.
+with verification runs and timing reports beside the flow on 1 to 7 of
+the 15 cores, and they are about twice run r22's on its machine. The
+stages from ``5_8_clock_routed`` on ran from a second ``make final`` on
+the databases that the first left.
 
 ======================= ========== ====================================== ======================================
 Stage                   Time       Run r23                                Run r22
@@ -112,7 +117,7 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
 ``4_3_repaired_o0``     3 min      setup +1.39 ps; hold +12.00 ps; 6      setup +3.32 ps; hold +12.01 ps; 7
                                    hold buffers                           hold buffers
 ``5_1_grouted``         42 min     no overflow, 1,298,446 um, 31.73% of   no overflow, 1,313,481 um, 32.07%;
-                                   the resources; setup -298.64 ps       setup -138.54 ps before, -45.42 ps
+                                   the resources; setup -298.64 ps        setup -138.54 ps before, -45.42 ps
                                    before repair, -19.04 ps after; hold   after; hold -32.00 ps; 273 hold
                                    -1.05 ps; 1,466 hold buffers;          buffers; 27,247 um2
                                    27,210 um2 (56%)
@@ -132,6 +137,55 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
                                    17 and 0 violations; 1,132,131 um of   1,153,702 vias
                                    wire, 1,138,933 vias; no antenna
                                    violation
+``5_7_eco_clock``       4 min      setup -20.51 ps and hold +1.48 ps      setup -136.82 ps and hold +1.94 ps
+                                   before; port buffers on ``clk_a``,     before; the same kinds of edit, a
+                                   ``clk_b`` and ``scan_clk``, second     second driver on ``clk_quarter_3_out``
+                                   drivers on ``clk_quarter_3_out``       at 290.5 ps of slew
+                                   (230.3 ps of slew, 74.7 ps of wire)
+                                   and two packet main leaves, a repeater
+                                   on the packet far delay net
+``5_8_clock_routed``    99 min     18 nets without wires and the net of   14 nets without wires and the net of
+                                   the listed pin; the first two attempts the listed pin; one pass: 605
+                                   stopped on DRT-1231 at three further   violations, 1,144,514 um; no stop
+                                   pins (scan enables of two
+                                   ``u_gfp_encap`` flops and one
+                                   ``u_ing_fifo`` flop), the third routed
+                                   in one pass (26 min 36 s on 12
+                                   threads, 38.2 GB at its peak): 622
+                                   violations, 1,132,454 um, 1,139,758
+                                   vias; no antenna violation
+``5_9_fix_o1``          24 min     setup -72.40 ps and hold -75.68 ps     setup -142.06 ps and hold -56.67 ps
+                                   before, hold +5.01 ps after; 2,677     before, +0.09 ps and +5.03 ps after;
+                                   hold buffers; 27,511 um2; the setup    936 hold buffers; 27,405 um2
+                                   repair's estimate ends at -21.02 ps on
+                                   ``drop_count_gray[0]``, which reads
+                                   +6.0 ps at SS on the stage's own
+                                   extraction
+``5_10_fix_o0``         4 min      setup +6.00 ps and hold -49.63 ps      setup +93.59 ps and hold -28.94 ps
+                                   before; 607 hold buffers; hold +5.06   before; 309 hold buffers; hold +5.03
+                                   ps after                               ps after
+``5_11_fix_shift``      4 min      hold -88.28 ps before, +5.00 ps after; hold -6.04 ps before, +5.01 ps after;
+                                   98 hold buffers; 27,563 um2            14 hold buffers; 27,428 um2
+``5_12_fix_routed``     163 min    13 passes in 2 h 38 min on 12 threads, 12 passes in 72 min, 38.4 GB: 42,068,
+                                   38.6 GB at its peak: 45,916, 15,135,   12,237, 11,153, 618, 167, 67, 11, 5,
+                                   14,312, 2,313, 1,114, 683, 455, 356,   5, 1, 1 and 0 violations; 1,147,651
+                                   210, 122, 79, 44 and 26 violations:    um, 1,163,235 vias; no antenna
+                                   the last pass that                     violation
+                                   ``ECO_ROUTE_ITERATIONS`` allows ends
+                                   with 26 left (15 metal spacing, 5
+                                   shorts, 3 end-of-line keep-out, 2 cut
+                                   spacing, 1 end-of-line spacing);
+                                   1,148,750 um, 1,175,038 vias; no
+                                   antenna violation
+``5_15_last_o1``        10 min     setup -202.64 ps (TNS -36,268 ps) and  setup -18.97 ps (TNS -181 ps) and hold
+                                   hold +7.82 ps before, -10.09 ps (TNS   +2.32 ps before, +10.02 ps and +5.01
+                                   -32.53 ps) and +6.51 ps after; 173     ps after; 7 hold buffers
+                                   slew buffers, 2 hold buffers; 176 nets
+                                   near setup
+``5_16_last_o0``        5 min      setup +18.74 ps, hold -17.41 ps before setup +73.70 ps, hold +2.59 ps before
+                                   and +5.18 ps after; 19 hold buffers    and +5.19 ps after; 5 hold buffers
+``5_17_last_shift``     4 min      hold -28.79 ps before, +10.04 ps       hold -7.93 ps before, +10.00 ps after;
+                                   after; 53 hold buffers; 27,592 um2     78 hold buffers; 27,450 um2
 ======================= ========== ====================================== ======================================
 
 The placed database (``make image``, north up) is shown below, with each
@@ -145,10 +199,41 @@ In ``4_2_repaired_o1`` and ``5_1_grouted`` the worst setup path is again
 the scan path into the core mux's select flop (``enable_a``), which
 sign-off does not time in O1.
 
-3 Not run
+3 Setup after the third routing
+===============================
+
+The third routing (``5_12_fix_routed``) left setup at -202.64 ps in O1 at
+SS on its own extraction, where run r22 had -18.97 ps. The worst path
+runs from the calendar macro ``u_cal_sched/u_cal1/u_mem`` (``clk_a``) to
+``u_just_eng/id_select[29]`` and passes nine hold buffers that the repair
+stages ``5_9_fix_o1`` to ``5_11_fix_shift`` put on it (``hold11143`` to
+``hold12516``; report of an ``openroad`` session on that database and
+SPEF, with the flow's O1 constraints). Those stages inserted 3,382 hold
+buffers where run r22's inserted 1,259, and they read the nets that they
+changed as pin loads alone, so the cost of the buffers to setup showed
+only once the nets were routed. Which hold paths asked for those buffers
+was not traced: a report of the hold paths through one of them did not
+end within 25 minutes and was stopped. ``5_15_last_o1`` brought the
+estimate back to -10.09 ps, again with its changed nets as pin loads.
+
+The third routing also ended with 26 violations (section 2), where run
+r22's ended with none; the last routing (``5_18_last_routed``), which
+keeps the wires in place and has up to 20 passes, is the next stage that
+can clear them.
+
+4 Not run
 =========
 
-The clock ECO (``5_7_eco_clock``) was running when this record was
-written, and every stage after it, the views, ``make signoff`` and ``make release`` are still
-to run on this RTL. The README's table keeps release 1.0's layout figures
-until they do.
+The last routing (``5_18_last_routed``) had started, with 1,074 nets
+without wires and the nets of the listed pins, when the run was
+stopped. The router writes nothing before its end, so no database of
+that stage exists. That stage, the threshold-voltage swaps, the finish
+stage, the views, ``make signoff`` and ``make release`` are still to run
+on this RTL. The stages are content-stamped, so ``make final`` on the same
+build folder goes on from ``5_18_last_routed``. The README's table keeps
+release 1.0's layout figures until they run.
+
+The access pin lists in ``flow/access_pins`` still name the pins of runs
+r18 and r20. The three pins on which this run's clock routing stopped are
+not added, since the list is an input of the stage and a new list would
+build that stage and every one after it again.

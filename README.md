@@ -8,7 +8,7 @@ The picture shows run r20's final layout (north up): the 13 macros, the logic of
 
 ## Status
 
-The RTL at this commit is not the RTL of release 1.0. Commit e4d2b64 mends four faults of release 1.0: a reset of a FIFO's write side lost while the flush handshake waited in W_DONE, which let blocks from before a core reset reach the framer and left a random write pointer after power-up; the swap-done and mode-change-done interrupts, which a short event could miss; and the drop count's Gray copy, which changed several bits at once at `pkt_rst_n`. Every test of the mends fails on release 1.0 and passes on this RTL ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), section 1). Run r23 lays out this RTL with release 1.0's flow, and its stages have reached the second detailed routing, which ended with no violation (the ECO stages on its routes, the last routings, the views and the sign-off are still to run). **This RTL has no routed layout and no sign-off yet.** Every layout figure below is release 1.0's, of the old RTL.
+The RTL at this commit is not the RTL of release 1.0. Commit e4d2b64 mends four faults of release 1.0: a reset of a FIFO's write side lost while the flush handshake waited in W_DONE, which let blocks from before a core reset reach the framer and left a random write pointer after power-up; the swap-done and mode-change-done interrupts, which a short event could miss; and the drop count's Gray copy, which changed several bits at once at `pkt_rst_n`. Every test of the mends fails on release 1.0 and passes on this RTL ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), section 1). Run r23 lays out this RTL with release 1.0's flow, and its stages have reached the last repairs before the last routing (`5_17_last_shift`). The third routing left setup at -202.64 ps in O1 at SS, on paths that the hold buffers of the repairs before it lengthened, and 26 router violations; the last repairs bring the setup estimate to -10.09 ps. The last routing, the finish stage, the views and the sign-off are still to run. **This RTL has no routed layout and no sign-off yet.** Every layout figure below is release 1.0's, of the old RTL.
 
 Release 1.0 is commit 6119cf1, with run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) behind it. Run r22 built every stage again from an empty build folder with `make signoff` from a clean clone (at commit f8719ce, whose stages the later commits leave unchanged: every stage's content stamp still matched at 6119cf1), and every stage whose figures are on record gave them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min, while `make views` rebuilt the committed LEF and Liberty models byte-identical. From the same clone at commit 6119cf1, `make signoff` ran the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF beside every own check, simulation and timing report, and `make release` (`signoff run --release`) followed. The layout is the run of record's: run r18's placement and clock tree with the ECO on its routes, run r20's last ECO with a routing of only the changed nets ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and run r21's threshold-voltage swaps that change no wire ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)). On run r22:
 
