@@ -182,7 +182,7 @@ synthesis               5 min      72,232 cells and 13 macros,            72,468
                                    -32.53 ps) and +6.51 ps after; 173     ps after; 7 hold buffers
                                    slew buffers, 2 hold buffers; 176 nets
                                    near setup
-``5_16_last_o0``        5 min      setup +18.74 ps, hold -17.41 ps before setup +73.70 ps, hold +2.59 ps before
+``5_16_last_o0``        4 min      setup +18.74 ps, hold -17.41 ps before setup +73.70 ps, hold +2.59 ps before
                                    and +5.18 ps after; 19 hold buffers    and +5.19 ps after; 5 hold buffers
 ``5_17_last_shift``     4 min      hold -28.79 ps before, +10.04 ps       hold -7.93 ps before, +10.00 ps after;
                                    after; 53 hold buffers; 27,592 um2     78 hold buffers; 27,450 um2
@@ -205,13 +205,14 @@ sign-off does not time in O1.
 The third routing (``5_12_fix_routed``) left setup at -202.64 ps in O1 at
 SS on its own extraction, where run r22 had -18.97 ps. The worst path
 runs from the calendar macro ``u_cal_sched/u_cal1/u_mem`` (``clk_a``) to
-``u_just_eng/id_select[29]`` and passes nine hold buffers that the repair
-stages ``5_9_fix_o1`` to ``5_11_fix_shift`` put on it (``hold11143`` to
-``hold12516``; report of an ``openroad`` session on that database and
-SPEF, with the flow's O1 constraints). Those stages inserted 3,382 hold
-buffers where run r22's inserted 1,259, and they read the nets that they
-changed as pin loads alone, so the cost of the buffers to setup showed
-only once the nets were routed. Which hold paths asked for those buffers
+``u_just_eng/id_select[29]`` and passes nine hold buffers, numbered
+from ``hold11143`` to ``hold12516`` (report of an ``openroad`` session on
+that database and SPEF, with the flow's O1 constraints); which stage
+inserted each was not checked. The repair stages ``5_9_fix_o1`` to
+``5_11_fix_shift`` inserted 3,382 hold buffers where run r22's inserted
+1,259, and they read the nets that they changed as pin loads alone, so
+the likely cause, not yet shown, is that those buffers' cost to setup
+showed only once the nets were routed. Which hold paths asked for those buffers
 was not traced: a report of the hold paths through one of them did not
 end within 25 minutes and was stopped. ``5_15_last_o1`` brought the
 estimate back to -10.09 ps, again with its changed nets as pin loads.
