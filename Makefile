@@ -234,7 +234,7 @@ CLOCK_ROUTE_ITERATIONS ?= 0
 # their nets lose their wires in the next attempt, and the stage is tried
 # up to four times. The list starts from the pins on which the run of
 # record's attempts stopped (flow/access_pins, from the router's messages
-# in runs r18 and r20), so that a rebuild draws at once what that run's
+# in runs r18, r20 and r23), so that a rebuild draws at once what that run's
 # last attempt drew, rather than repeating the stopped attempts (about
 # 25 minutes in the clock routing and 2 h 10 min in the last routing).
 define eco_route

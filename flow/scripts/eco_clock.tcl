@@ -126,6 +126,12 @@ foreach net [$block getNets] {
     } else {
         set name clk_eco_split_[incr splits]
         set output [add_buffer $name $master $far_x $far_y [[$driver findITerm A] getNet]]
+        # The near half is left a short net around its driver, and it drops
+        # the trunk rule, as the far half's new net has none. In run r23 the
+        # incremental global routing gave the ruled near half of quarter 3
+        # 295 um of guides where a Steiner tree of its pins needs about
+        # 135 um, and its taps switched up to 70 ps after the far half's.
+        $net setNonDefaultRule NULL
     }
     move_loads $moved $output
     puts [format "eco clock: %s on %s (%s), %d loads moved, slew %.1f ps, wire %.1f ps" \
