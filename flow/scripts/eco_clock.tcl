@@ -50,6 +50,79 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
+# Domain groups against their main group
+# -----------------------------------------------------------------------------
+
+# The tree stage delays each domain's far and port groups until their mean
+# arrival is within one buffer of the main group's (delay_root). In run r24
+# the first ECO then sized the packet far group's delay buffer from BUFx2 to
+# BUFx12f for the slew of its long net, and the group's 178 registers came
+# about 160 ps ahead of the packet main group at SS, so that each path from
+# the main or port group into them, such as the drop count's Gray copy,
+# lost that much of its setup. A group whose mean arrival is again ahead
+# by more than one buffer gets a chain of delay buffers ahead of the
+# buffer that drives its root and the root's clones, at that buffer's
+# place, so that the chain's nets are short and the driver's long net
+# stays as it is. The lag is read on the routes of the input, before any
+# other clock edit; the chain's own delay is read on its pin loads.
+proc chain_delay {first last} {
+    expr {[get_property [iterm_pin [$last findITerm Y]] arrival_max_rise] -
+          [get_property [iterm_pin [$first findITerm A]] arrival_max_rise]}
+}
+
+set delay_buffer BUFx2_ASAP7_75t_L
+set chain_limit  40
+set lags {}
+foreach domain {pkt odu hclk} {
+    set main [$block findInst clk_${domain}_main]
+    if {$main eq "NULL"} continue
+    set reference [mean_arrival [tree_sinks [[$main findITerm Y] getNet]]]
+    foreach group {far port} {
+        set root [$block findInst clk_${domain}_${group}]
+        if {$root eq "NULL"} continue
+        set feed [[$root findITerm A] getNet]
+        set lag [expr {$reference - [mean_arrival [tree_sinks $feed]]}]
+        lappend lags [list $domain $group $lag [[$feed getFirstOutput] getInst]]
+    }
+}
+# One delay buffer's delay, the median of the tree stage's delay buffers
+# that drive another delay buffer (BUFx2 into BUFx2)
+set steps {}
+foreach inst [$block getInsts] {
+    if {![string match clk_*_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $delay_buffer} continue
+    set next [loads [[$inst findITerm Y] getNet]]
+    if {[llength $next] != 1 || [[[[lindex $next 0] getInst] getMaster] getName] ne $delay_buffer} continue
+    lappend steps [expr {[get_property [iterm_pin [$inst findITerm Y]] arrival_max_rise] -
+                         [get_property [iterm_pin [$inst findITerm A]] arrival_max_rise]}]
+}
+if {[llength $steps] == 0} {
+    error "eco clock: no delay buffer of the tree stage to measure"
+}
+set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+puts [format "eco clock: a delay buffer adds %.1f ps (median of %d)" $step [llength $steps]]
+
+foreach entry $lags {
+    lassign $entry domain group lag head
+    set needed [expr {max(0, int(round($lag / $step)))}]
+    if {$needed > $chain_limit} {
+        error [format "eco clock: %s %s group %.1f ps ahead, over %d delay buffers" \
+            $domain $group $lag $chain_limit]
+    }
+    set input [$head findITerm A]
+    set chain {}
+    for {set index 1} {$index <= $needed} {incr index} {
+        set name clk_eco_${domain}_${group}_delay_$index
+        set output [add_buffer $name $delay_buffer {*}[$head getLocation] [$input getNet]]
+        $input disconnect
+        $input connect $output
+        lappend chain [$block findInst $name]
+    }
+    set added [expr {$needed > 0 ? [chain_delay [lindex $chain 0] [lindex $chain end]] : 0.0}]
+    puts [format "eco clock: %s %s group %.1f ps ahead of the main group, %d delay buffers ahead of %s add %.1f ps" \
+        $domain $group $lag $needed [$head getName] $added]
+}
+
+# -----------------------------------------------------------------------------
 # Long clock nets
 # -----------------------------------------------------------------------------
 
