@@ -14,7 +14,7 @@ set estimate        [setting CLOCK_ESTIMATE 0]
 set skew_limit      $::env(SKEW_LIMIT)
 set insertion_limit $::env(INSERTION_LIMIT)
 set root            u_core_clk_mux/u_merge/Y
-set trunk_pattern   {clk_trunk_* clk_*_branch clk_quarter_?}
+set trunk_pattern   {clk_trunk_* clk_*_branch clk_quarter_? clk_quarter_?_far}
 set tap_pattern     clk_quarter_*_tap_*
 set macros          {fakeregfile_64x64 fakeram_256x128 fakeram7_2048x39 fakeram7_256x32}
 

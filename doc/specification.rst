@@ -1044,8 +1044,11 @@ middle of the core. That buffer drives two branch buffers at 1/4 and 3/4 of
 the core's height, and each branch drives two quarter buffers on the centre
 line at 1/8, 3/8, 5/8 and 7/8. Every register of the core clock belongs to
 the quarter of its height, and each quarter is cut by register count into
-taps of about 450 registers (four in an outer quarter, eight in an inner
-one), each tap placed at the mean position of its registers. A leaf tree is
+four taps, or into eight where it has more than 1,800 registers, of about
+450 registers at most, each tap placed at the mean position of its
+registers. A quarter of eight taps gets a second quarter buffer, fed from
+the branch, at the centre of its four taps farther from the first, so that
+no quarter buffer drives more than four taps. A leaf tree is
 built below each tap, with clusters of up to 30 registers within 60 um, so
 that it is one level deep. The trunk nets take double spacing on M4 to M7
 at the layers' own width. The macros' clock pins are kept off the tree

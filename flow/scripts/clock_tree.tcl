@@ -109,6 +109,33 @@ foreach quarter $quarters members $by_quarter {
     puts "clock tree: [$quarter getName] feeds $parts taps for [llength $members] registers"
 }
 
+# A quarter of eight taps spreads them over its whole band, and on run r23's
+# and r24's routes the quarter at 3/8 reached its taps through up to 75 ps
+# of wire, around the SRAM beside its buffer. The far half of such a
+# quarter's taps by centroid gets a second quarter buffer of its own at that
+# half's centre, fed from the branch, so that each quarter buffer drives
+# four taps and the trunk is routed with it from the first global routing.
+foreach quarter $quarters {
+    set driver [[$quarter getFirstOutput] getInst]
+    set inputs [loads $quarter]
+    if {[llength $inputs] != 8} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set halves [split_sinks $inputs 2]
+    set distances [lmap half $halves {
+        lassign [centroid $half] x y
+        expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]
+    set far [lindex $halves [expr {[lindex $distances 1] > [lindex $distances 0]}]]
+    set second [add_buffer [$driver getName]_far $trunk_buffer {*}[centroid $far] [[$driver findITerm A] getNet]]
+    assign_ndr -ndr clock_trunk -net [$second getName]
+    lappend trunk $second
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $second
+    }
+    puts "clock tree: [$driver getName]_far takes [llength $far] of [$quarter getName]'s taps"
+}
+
 # -----------------------------------------------------------------------------
 # Leaf trees
 # -----------------------------------------------------------------------------

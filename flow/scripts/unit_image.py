@@ -45,7 +45,7 @@ clock_buffers  = ("clock", "clock buffers", 0x7f7f7f)
 other_cells    = ("other", "hold, scan, repair", 0xc7c7c7)
 clocking_unit  = re.compile(r"^u_\w*clk_mux$|^u_rst_sync\w*$")
 clock_buffer   = re.compile(r"^(clk|clkbuf|clknet|clkload)|^clone_\d+_clk")
-trunk_instance = re.compile(r"^(clk_trunk_\w+|clk_[a-z]+_branch|clk_tap_\d+|clk_quarter_\d+(_tap_\d+)?|clk_eco_split_\d+)$")
+trunk_instance = re.compile(r"^(clk_trunk_\w+|clk_[a-z]+_branch|clk_tap_\d+|clk_quarter_\d+(_far|_tap_\d+)?|clk_eco_split_\d+)$")
 
 # -----------------------------------------------------------------------------
 # LEF sizes, classes and output pins

@@ -53,7 +53,7 @@ The following table gives the targets against the measured results. Runs r10 to 
 | Four-state reset simulation | no control output unknown | pass on the mended RTL's synthesized netlist with the cell and macro models (14.5 us: resets, bring-up, traffic on four clients); release 1.0's netlist fails, with `egr_valid`, `egr_kind`, `egr_mfs`, `ing_ready`, `ing_credit_*` and `ahb_irq` unknown to the end (run r22's pass was of the RTL, where unknown conditions fell into reset branches) | `make sim-four-state`, 6e86cdb |
 | Early sign-off on the stitched database | PARTIAL with no failure | placement, sdc, constrained, exceptions pass (4 passed) | `.ci/run` at 6119cf1 |
 
-In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit.
+In run r14 the router stopped with 785 violations, and the ECO trial on its routes (r15) stalled at 77 on the double-width trunk rule. Run r16's second routing, with the trunk at the layers' own width, ended with none. Run r16's tree keeps every leaf tree one level deep below 24 taps, but the tap level costs what the leaf levels saved, and on the final routes the quarter at 3/8 drives its taps through 93 ps of M4, so its insertion is higher than r14's. Three more tree designs at the tree stage (r17) gained at most 4 ps. Run r18's clock session gave the far half of that quarter's taps a second driver, and after its last routing the eight taps switch within 19 ps of each other (61 ps in run r16), and the skew now meets its limit. In run r23 the same edit, drawn again among the wires in place beside the SRAM next to that quarter's buffer, made the whole quarter later (skew 143.5 ps), so from run r24 on the tree stage itself gives each quarter of eight taps a second quarter buffer for its far four taps, and the trunk is routed with it from the first global routing.
 
 Figures for paths through the macros rest on their typical-only views and are estimates. The run records in [runs/](runs/README.rst) give the reports behind each figure. The design is one flat level, so there is no hierarchy to time flat.
 
