@@ -40,6 +40,7 @@ r20  `r20_last_eco.rst`_            83315f0      GDS, timing      -3.72       -3
 r21  `r21_vt_release.rst`_          f353f7c      GDS, sign-off    +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
 r22  `r22_rebuild.rst`_             6119cf1      GDS, release     +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
 r23  `r23_mended_rtl.rst`_          b948795      GDS, sign-off    -96.4       -13,220     +5.3       0 edges    0       27,592 with macros (57%)
+r24  `r24_tree_rework.rst`_         9a0b97e      ECO repair, 5_5  see record  see record  see record 0 edges    not run 27,133 after GR repair (56%)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
@@ -60,7 +61,10 @@ run are those of commit 6119cf1, release 1.0. Run r23 lays out the mended
 RTL of commit e4d2b64 with the flow of commit b948795; its figures are
 sign-off's (a ``signoff run`` outside ``make signoff``, which fails), with
 hold at FF in every mode, and its area is that after the last repairs,
-which the threshold-voltage swaps keep.
+which the threshold-voltage swaps keep. Run r24 lays out the same RTL with the
+tree changes of commits e6eff69 and 9a0b97e and has not reached a final
+layout; its stage is that of its second build, its overflow and area are
+those of its global routing, and its timing figures are in its record.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -85,4 +89,5 @@ which the threshold-voltage swaps keep.
 .. _r21_vt_release.rst: r21_vt_release.rst
 .. _r22_rebuild.rst: r22_rebuild.rst
 .. _r23_mended_rtl.rst: r23_mended_rtl.rst
+.. _r24_tree_rework.rst: r24_tree_rework.rst
 .. _r14_views.rst: r14_views.rst
