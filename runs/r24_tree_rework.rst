@@ -254,6 +254,13 @@ below quarter 3's tap 7) and 412.8 ps (below quarter 3's tap 0), about
 63 ps. The tap level is thus balanced within 22 ps on the routes, and the
 skew that remains at this stage is that of the leaf trees below the taps.
 
+A trial of ``5_7_eco_clock`` on the second build's ``5_5_eco_o0`` with
+``5_4_eco_shift``'s extraction, outside the flow (the stage reads
+``5_6_eco_routed``'s in the flow), made the port buffers and nine delay
+buffers ahead of the packet far group (176.8 ps ahead of the main group,
+172.1 ps added), and found no clock net over the slew limit or over the
+40 ps wire budget, so it split no quarter's taps and no leaf.
+
 6 What did not run
 ==================
 
