@@ -57,7 +57,7 @@ foreach bterm [$block getBTerms] {
 # arrival is within one buffer of the main group's (delay_root). In run r24
 # the first ECO then sized the packet far group's delay buffer from BUFx2 to
 # BUFx12f for the slew of its long net, and the group's 178 registers came
-# about 160 ps ahead of the packet main group at SS, so that each path from
+# 108 to 177 ps ahead of the packet main group at SS, so that each path from
 # the main or port group into them, such as the drop count's Gray copy,
 # lost that much of its setup. A group whose mean arrival is again ahead
 # by more than one buffer gets a chain of delay buffers ahead of the
@@ -92,8 +92,7 @@ foreach inst [$block getInsts] {
     if {![string match clk_*_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $delay_buffer} continue
     set next [loads [[$inst findITerm Y] getNet]]
     if {[llength $next] != 1 || [[[[lindex $next 0] getInst] getMaster] getName] ne $delay_buffer} continue
-    lappend steps [expr {[get_property [iterm_pin [$inst findITerm Y]] arrival_max_rise] -
-                         [get_property [iterm_pin [$inst findITerm A]] arrival_max_rise]}]
+    lappend steps [chain_delay $inst $inst]
 }
 if {[llength $steps] == 0} {
     error "eco clock: no delay buffer of the tree stage to measure"
