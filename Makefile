@@ -115,13 +115,11 @@ STAGE_THREADS_5_3_eco_o1_extract        := 8
 STAGE_THREADS_5_4_eco_shift             := 8
 STAGE_THREADS_5_4_eco_shift_extract     := 8
 STAGE_THREADS_5_5_eco_o0                := 8
-STAGE_THREADS_5_6_eco_routed            := 8
-STAGE_THREADS_5_6_eco_routed_extract    := 4
+STAGE_THREADS_5_5_eco_o0_extract        := 8
 
 # ECO on the final routes
 STAGE_THREADS_5_7_eco_clock             := 4
-STAGE_THREADS_5_8_clock_routed          := 4
-STAGE_THREADS_5_8_clock_routed_extract  := 4
+STAGE_THREADS_5_7_eco_clock_extract     := 4
 STAGE_THREADS_5_9_fix_o1                := 4
 STAGE_THREADS_5_9_fix_o1_extract        := 4
 STAGE_THREADS_5_10_fix_o0               := 4
@@ -192,9 +190,9 @@ $(eval $(call repair,clock_repair,o0,4_3_repaired_o0,$(BUILD_DIR)/4_2_repaired_o
 $(eval $(call stage,5_1_grouted,$(BUILD_DIR)/4_3_repaired_o0.odb,global_route,flow/scripts/modes.tcl flow/scripts/clock_cells.tcl $(SDC_FILES)))
 # The first detailed routing is one pass. Its wires serve only the
 # parasitics on which the ECO runs repair setup, hold and clock slew, one
-# mode each, since every net is routed again from its guide afterwards. The
-# router writes nothing until its last pass, so the second routing is
-# bounded too.
+# mode each, and then the clock edits and the fixes after them, since every
+# net is routed again from its guide afterwards. The router writes nothing
+# until its last pass, so the second routing is bounded too.
 # Detailed routing repeats exactly only at one thread count, so the count
 # is pinned here rather than taken from NUM_CORES.
 ROUTE_ITERATIONS     ?= 0
@@ -214,29 +212,30 @@ $(eval $(call route,$(BUILD_DIR)/5_1_grouted.odb,5_2_routed,$(ROUTE_ITERATIONS))
 $(eval $(call repair,eco,o1,5_3_eco_o1,$(BUILD_DIR)/5_2_routed.odb,$(ECO_SCRIPTS),,$(BUILD_DIR)/5_2_routed.spef))
 $(eval $(call repair,eco,shift,5_4_eco_shift,$(BUILD_DIR)/5_3_eco_o1.odb,$(ECO_SCRIPTS),,$(BUILD_DIR)/5_3_eco_o1.spef))
 $(eval $(call repair,eco,o0,5_5_eco_o0,$(BUILD_DIR)/5_4_eco_shift.odb,$(ECO_SCRIPTS),,$(BUILD_DIR)/5_4_eco_shift.spef))
-$(eval $(call route,$(BUILD_DIR)/5_5_eco_o0.odb,5_6_eco_routed,$(ECO_ROUTE_ITERATIONS)))
 
-# Last ECO on the final routes. The clock edits come first in a run of their
-# own, routed and extracted, since repair on clock nets without parasitics
-# sees their clocks early. That routing is one pass (a pass covers the whole
-# block, about 35 minutes), because its wires serve the extraction alone and
-# the last routing clears what it leaves. The o1, o0 and shift runs follow,
-# each on the extraction of the last one's database, where the nets that it
-# changed have no wires yet and count as pin loads alone. The last routing
-# then draws every net again from its guide, as the second routing does:
-# drawing only the changed nets among the wires in place took a whole-block
-# pass of about 30 minutes each, and twice stopped on a pin of an untouched
-# net that the router found without an access point (DRT-1231).
-CLOCK_ROUTE_ITERATIONS ?= 0
+# The clock edits, then setup, slew and hold in o1, o0 and shift, each run
+# on the extraction of the last one's database, where the nets that it
+# changed have no wires yet and count as pin loads alone; the clock edits
+# are port buffers and delay chains of BUFx2 cells, whose delay lies in
+# their cells more than in their short wires. The routing after them draws
+# every net again from its guide, and the last repairs below run on the
+# routed clock nets.
+FIX_SCRIPTS := flow/scripts/eco_procs.tcl
+$(eval $(call repair,eco_clock,o1,5_7_eco_clock,$(BUILD_DIR)/5_5_eco_o0.odb,$(FIX_SCRIPTS) flow/scripts/clock_procs.tcl,,$(BUILD_DIR)/5_5_eco_o0.spef))
+$(eval $(call repair,eco_final,o1,5_9_fix_o1,$(BUILD_DIR)/5_7_eco_clock.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_7_eco_clock.spef))
+$(eval $(call repair,eco_final,o0,5_10_fix_o0,$(BUILD_DIR)/5_9_fix_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_9_fix_o1.spef))
+$(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_10_fix_o0.spef))
+$(eval $(call route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(ECO_ROUTE_ITERATIONS)))
 
-# The one-pass clock routing keeps the wires in place. Where the router
-# stops on DRT-1231 there, the pins are collected in a list beside the log,
-# their nets lose their wires in the next attempt, and the stage is tried
-# up to four times. The list starts from the pins on which the run of
-# record's attempts stopped (flow/access_pins, from the router's messages
-# in runs r18, r20 and r23), so that a rebuild draws at once what that run's
-# last attempt drew, rather than repeating the stopped attempts (about
-# 25 minutes in the clock routing and 2 h 10 min in the last routing).
+# Pins that the router finds without an access point, in a routing that
+# keeps the wires in place, stop it (DRT-1231). There the pins are
+# collected in a list beside the log, their nets lose their wires in the
+# next attempt, and the stage is tried up to four times. The list starts
+# from the pins on which the run of record's attempts stopped
+# (flow/access_pins, from the router's messages in runs r18, r20 and r23),
+# so that a rebuild draws at once what that run's last attempt drew, rather
+# than repeating the stopped attempts (about 2 h 10 min in run r23's last
+# routing).
 define eco_route
 $(eval $(call stamp,$(2),$(1) flow/scripts/setup.tcl flow/scripts/$(or $(5),eco_route).tcl $(4) $(6),$(3) $(ROUTE_THREADS) threads $(STAGE_THREADS_$(2))))
 $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
@@ -252,14 +251,6 @@ $(BUILD_DIR)/$(2).odb: $(STAMPS)/$(2).sha
 	test -s $$@
 	! $(call unmatched,$(LOGS)/$(2).log)
 endef
-
-FIX_SCRIPTS := flow/scripts/eco_procs.tcl
-$(eval $(call repair,eco_clock,o1,5_7_eco_clock,$(BUILD_DIR)/5_6_eco_routed.odb,$(FIX_SCRIPTS) flow/scripts/clock_procs.tcl,,$(BUILD_DIR)/5_6_eco_routed.spef))
-$(eval $(call eco_route,$(BUILD_DIR)/5_7_eco_clock.odb,5_8_clock_routed,$(CLOCK_ROUTE_ITERATIONS),flow/access_pins/5_8_clock_routed.txt))
-$(eval $(call repair,eco_final,o1,5_9_fix_o1,$(BUILD_DIR)/5_8_clock_routed.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_8_clock_routed.spef))
-$(eval $(call repair,eco_final,o0,5_10_fix_o0,$(BUILD_DIR)/5_9_fix_o1.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_9_fix_o1.spef))
-$(eval $(call repair,eco_final,shift,5_11_fix_shift,$(BUILD_DIR)/5_10_fix_o0.odb,$(FIX_SCRIPTS),,$(BUILD_DIR)/5_10_fix_o0.spef))
-$(eval $(call route,$(BUILD_DIR)/5_11_fix_shift.odb,5_12_fix_routed,$(ECO_ROUTE_ITERATIONS)))
 
 # Last repairs on those routes (run r20): o1, o0 and shift, each on the
 # extraction of the last one's database; the routing after them draws only
@@ -301,7 +292,7 @@ $(eval $(call repair,vt_swap,o1,5_14_vt_o1,$(BUILD_DIR)/5_13_vt_shift.odb,$(FIX_
 vt-trial: $(BUILD_DIR)/5_14_vt_o1.odb
 
 # Parasitics of the routed stages that the ECO runs read
-$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_6_eco_routed 5_8_clock_routed 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed 5_15_last_o1 5_16_last_o0 5_18_last_routed,$(eval \
+$(foreach stage,5_2_routed 5_3_eco_o1 5_4_eco_shift 5_5_eco_o0 5_7_eco_clock 5_9_fix_o1 5_10_fix_o0 5_12_fix_routed 5_15_last_o1 5_16_last_o0 5_18_last_routed,$(eval \
 $(BUILD_DIR)/$(stage).spef: $(BUILD_DIR)/$(stage).odb ; \
 	EXTRACT_STAGE=$(stage) $$(call stage_openroad,$(stage)_extract) flow/scripts/extract.tcl 2>&1 | tee $$(LOGS)/$(stage)_extract.log))
 

@@ -1,10 +1,10 @@
 # =============================================================================
-# eco_clock.tcl : clock net edits on the routed database
+# eco_clock.tcl : clock net edits on the first ECO's database
 # =============================================================================
 
-# Clock edits get a session and a routing of their own, ahead of the timing
-# repairs, because new clock nets have no parasitics until they are routed
-# and extracted, and hold repair on them would see their clocks early.
+# Clock edits get a session of their own, ahead of the timing repairs, which
+# then see the new clock cells' delays; the new nets have no parasitics
+# until the routing after those repairs.
 set flow_corners {ss ff}
 source flow/scripts/setup.tcl
 source flow/scripts/modes.tcl

@@ -83,7 +83,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make report` | placed timing at SS in O1 (`build/prudhoe_map/reports/placed_o1_ss.rpt`) |
 | `make cts` | clock trunk, quarters and taps, the domain, port and far group trees, then repair at SS and FF in O1 and O0 |
 | `make route` | global routing with repair and antennas, then a first detailed routing of one pass (`ROUTE_ITERATIONS`, the last pass, 0 by default), whose wires serve the ECO's extraction |
-| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then detailed routing of every net again (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the ECO on the final routes: clock port buffers, a delay chain for a domain's far or port group that comes more than one buffer ahead of its main group, and long clock nets, in a run of their own, routed in one pass (`CLOCK_ROUTE_ITERATIONS`, 0) and extracted, then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and a last routing of every net again from its guide, as the second routing does (`ECO_ROUTE_ITERATIONS`, 12); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times; the pins on which the attempts of runs r18, r20 and r23 stopped, listed in `flow/access_pins`, lose their nets' wires from the first attempt). Last come threshold-voltage swaps that change no wire (`flow/scripts/vt_swap.tcl`): the cells of `o1` paths under +10 ps at SS and the drivers of pins over 300 ps go from LVT to SLVT, and then the cells of `shift` paths under +5 ps of hold at FF, launch registers included, from SLVT to LVT. After them, `5_21_drc_routed` (`flow/scripts/drc_route.tcl`) takes every signal net named in the last routing's final violation report, removes its wires and draws it again among the wires in place, with the same retry on pins without an access point, starting from the pins of run r23's last routing; the finish stage reads its database. Every stage and extraction runs on the thread count with which the run of record built its database, as the stage's log gives it (a table in the Makefile, which is part of each stage's stamp), and the detailed router within its stage on 12, whatever `NUM_CORES` says, since the detailed placement, the tree and the router give other results at other counts; `NUM_CORES` sizes synthesis, the checks, the views and the reports |
+| `make eco` | extraction of the first routes, repair of setup, hold and clock slew in `o1`, `shift` and `o0` on them, then, on the same routes, the clock edits in a run of their own (clock port buffers, a delay chain for a domain's far or port group that comes more than one buffer ahead of its main group, and long clock nets), then setup, slew and hold in `o1`, `o0` and `shift`, each on the extraction of the previous run's database with its changed nets not yet routed, and detailed routing of every net again from its guide (`ECO_ROUTE_ITERATIONS`, the last pass, 12 by default); then the last repairs on those routes (`flow/scripts/eco_last.tcl`): slew, setup and hold in `o1` and `o0`, and hold in `shift` with the nets near setup in `o1` and `o0` held, and a routing of only the nets that they changed among the wires in place (`LAST_ROUTE_ITERATIONS`, 20; a pin that the router finds without an access point has its net's wires removed, and the stage is tried again, up to four times; the pins on which the attempts of runs r18, r20 and r23 stopped, listed in `flow/access_pins`, lose their nets' wires from the first attempt). Last come threshold-voltage swaps that change no wire (`flow/scripts/vt_swap.tcl`): the cells of `o1` paths under +10 ps at SS and the drivers of pins over 300 ps go from LVT to SLVT, and then the cells of `shift` paths under +5 ps of hold at FF, launch registers included, from SLVT to LVT. After them, `5_21_drc_routed` (`flow/scripts/drc_route.tcl`) takes every signal net named in the last routing's final violation report, removes its wires and draws it again among the wires in place, with the same retry on pins without an access point, starting from the pins of run r23's last routing; the finish stage reads its database. Every stage and extraction runs on the thread count with which the run of record built its database, as the stage's log gives it (a table in the Makefile, which is part of each stage's stamp), and the detailed router within its stage on 12, whatever `NUM_CORES` says, since the detailed placement, the tree and the router give other results at other counts; `NUM_CORES` sizes synthesis, the checks, the views and the reports. Up to run r24 the first ECO's database was routed in full, and the clock edits routed in one pass of their own, before the fixes (stages `5_6_eco_routed` and `5_8_clock_routed`, with the pin list `flow/access_pins/5_8_clock_routed.txt`, which stays in the tree unused); they run at commit 2cfb6c1 |
 | `make vt-trial` | a trial outside the flow (run r19): threshold-voltage swaps on run r18's routes, hold in `shift` (SLVT to LVT) and then setup and slew in `o1` (LVT to SLVT); its databases do not feed the finish stage |
 | `make gds` | filler, final database, netlists, SPEF and GDS |
 | `make check-clock-tree check-vt-share check-utilization` | own layout measurements on the final database |
