@@ -63,8 +63,13 @@ foreach bterm [$block getBTerms] {
 # by more than one buffer gets a chain of delay buffers ahead of the
 # buffer that drives its root and the root's clones, at that buffer's
 # place, so that the chain's nets are short and the driver's long net
-# stays as it is. The lag is read on the routes of the input, before any
-# other clock edit; the chain's own delay is read on its pin loads.
+# stays as it is. The lag and the delay step are read on placement
+# estimates of every net, since the first ECO leaves the clock nets that it
+# edits without wires, which the input's extraction reads as pin loads
+# alone: on run r25's 5_5_eco_o0 the packet far group's delay net was one
+# of 39 such clock nets, and the extraction put the group 176.8 ps ahead of
+# its main group where placement estimates put it 93.5 ps ahead. The
+# extraction is read again after the chains.
 proc chain_delay {first last} {
     expr {[get_property [iterm_pin [$last findITerm Y]] arrival_max_rise] -
           [get_property [iterm_pin [$first findITerm A]] arrival_max_rise]}
@@ -72,6 +77,7 @@ proc chain_delay {first last} {
 
 set delay_buffer BUFx2_ASAP7_75t_L
 set chain_limit  40
+estimate_parasitics -placement
 set lags {}
 foreach domain {pkt odu hclk} {
     set main [$block findInst clk_${domain}_main]
@@ -120,6 +126,7 @@ foreach entry $lags {
     puts [format "eco clock: %s %s group %.1f ps ahead of the main group, %d delay buffers ahead of %s add %.1f ps" \
         $domain $group $lag $needed [$head getName] $added]
 }
+read_stage_spef $stage_input
 
 # -----------------------------------------------------------------------------
 # Long clock nets
