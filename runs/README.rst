@@ -41,6 +41,7 @@ r21  `r21_vt_release.rst`_          f353f7c      GDS, sign-off    +1.16       0.
 r22  `r22_rebuild.rst`_             6119cf1      GDS, release     +1.16       0.0         +4.58      0 edges    0       27,450 with macros (57% util.)
 r23  `r23_mended_rtl.rst`_          b948795      GDS, sign-off    -96.4       -13,220     +5.3       0 edges    0       27,592 with macros (57%)
 r24  `r24_tree_rework.rst`_         9a0b97e      ECO repair, 5_5  see record  see record  see record 0 edges    not run 27,133 after GR repair (56%)
+r25  `r25_shorter_flow.rst`_        6abd290      full route, 5_12 see record  see record  see record 0 edges    not run 27,299 after fixes (56%)
 ==== ============================== ============ ================ =========== =========== ========== ========== ======= ============================
 
 The hand-off views of run r14 and their comparison with flat timing are in
@@ -65,6 +66,9 @@ which the threshold-voltage swaps keep. Run r24 lays out the same RTL with the
 tree changes of commits e6eff69 and 9a0b97e and has not reached a final
 layout; its stage is that of its second build, its overflow and area are
 those of its global routing, and its timing figures are in its record.
+Run r25 lays out the same RTL with the shorter flow of commits 84fdd5c and
+6abd290 and ended in its full routing; its area is that after the fixes,
+and its timing figures, the stages' own estimates, are in its record.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -90,4 +94,5 @@ those of its global routing, and its timing figures are in its record.
 .. _r22_rebuild.rst: r22_rebuild.rst
 .. _r23_mended_rtl.rst: r23_mended_rtl.rst
 .. _r24_tree_rework.rst: r24_tree_rework.rst
+.. _r25_shorter_flow.rst: r25_shorter_flow.rst
 .. _r14_views.rst: r14_views.rst

@@ -8,7 +8,7 @@ The picture shows run r20's final layout (north up): the 13 macros, the logic of
 
 ## Status
 
-The RTL at this commit is not the RTL of release 1.0. Commit e4d2b64 mends four faults of release 1.0: a reset of a FIFO's write side lost while the flush handshake waited in W_DONE, which let blocks from before a core reset reach the framer and left a random write pointer after power-up; the swap-done and mode-change-done interrupts, which a short event could miss; and the drop count's Gray copy, which changed several bits at once at `pkt_rst_n`. Every test of the mends fails on release 1.0 and passes on this RTL ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), section 1). Run r23 lays out this RTL with release 1.0's flow and one added stage, which draws again the nets of the violations that the last routing leaves; the layout is routed, with no router violation, no deck violation in the 108 windows that the deck ran, no LVS short or open and no antenna violation in the router's check (the kit has no antenna rules for sign-off), and the gate-level bench passes on its final netlist. Its timing does not close: the sign-off command gives SIGNOFF FAIL on it (run r23, flow of commit b948795, `signoff run` outside `make signoff`), with setup in O1 at SS at -96.4 ps (333 endpoints, from the calendar macro's read port into `u_client_buf`), 47 pins over the slew limit at SS and 7 clock pins over the clock slew limit at TT; every hold item passes. The core tree's skew is 143.5 ps, against 101.2 ps before the clock edits of `5_7_eco_clock`, whose split of one quarter's taps made the late half later, and the hold repairs after it inserted 3,382 buffers where release 1.0's inserted 1,259 ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), sections 3 to 5). Run r24 lays this RTL out again with two clock tree changes: the clock ECO delays the packet far group again, since the first ECO's sizing of its delay buffer took 108 to 173 ps from it, which the drop count's Gray copy lost in setup, and the tree stage gives each quarter of eight taps a second quarter buffer, which on the global routing brings quarter 3's taps from 380 to 426 ps down to 352 to 362 ps. At this commit run r24 has no routed tree beyond its first detailed routing and no sign-off figures ([runs/r24_tree_rework.rst](runs/r24_tree_rework.rst)); the commands that continue it are `make final` and then `make signoff`. **This RTL has no signed-off layout.** Every layout figure below is release 1.0's, of the old RTL.
+The RTL at this commit is not the RTL of release 1.0. Commit e4d2b64 mends four faults of release 1.0: a reset of a FIFO's write side lost while the flush handshake waited in W_DONE, which let blocks from before a core reset reach the framer and left a random write pointer after power-up; the swap-done and mode-change-done interrupts, which a short event could miss; and the drop count's Gray copy, which changed several bits at once at `pkt_rst_n`. Every test of the mends fails on release 1.0 and passes on this RTL ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), section 1). Run r23 lays out this RTL with release 1.0's flow and one added stage, which draws again the nets of the violations that the last routing leaves; the layout is routed, with no router violation, no deck violation in the 108 windows that the deck ran, no LVS short or open and no antenna violation in the router's check (the kit has no antenna rules for sign-off), and the gate-level bench passes on its final netlist. Its timing does not close: the sign-off command gives SIGNOFF FAIL on it (run r23, flow of commit b948795, `signoff run` outside `make signoff`), with setup in O1 at SS at -96.4 ps (333 endpoints, from the calendar macro's read port into `u_client_buf`), 47 pins over the slew limit at SS and 7 clock pins over the clock slew limit at TT; every hold item passes. The core tree's skew is 143.5 ps, against 101.2 ps before the clock edits of `5_7_eco_clock`, whose split of one quarter's taps made the late half later, and the hold repairs after it inserted 3,382 buffers where release 1.0's inserted 1,259 ([runs/r23_mended_rtl.rst](runs/r23_mended_rtl.rst), sections 3 to 5). Run r24 laid this RTL out again with two clock tree changes: the clock ECO delays the packet far group again, since the first ECO's sizing of its delay buffer took 108 to 173 ps from it, which the drop count's Gray copy lost in setup, and the tree stage gives each quarter of eight taps a second quarter buffer, which on the global routing brings quarter 3's taps from 380 to 426 ps down to 352 to 362 ps ([runs/r24_tree_rework.rst](runs/r24_tree_rework.rst)). The flow at this commit runs the clock edits and the fixes on the first ECO's routes and routes every net in full once after them, which takes two of run r24's four detailed routings out; run r25 lays the RTL out with it and ended in that full routing, on a machine on which every stage took 1.5 to 2 times as long as on run r24's ([runs/r25_shorter_flow.rst](runs/r25_shorter_flow.rst)). Runs r24 and r25 measured the core tree of this RTL only on one-pass routings, and no layout of it after run r23's is finished or has sign-off figures; the commands that continue are `make final` and then `make signoff`. **This RTL has no signed-off layout.** Every layout figure below is release 1.0's, of the old RTL.
 
 Release 1.0 is commit 6119cf1, with run r22 ([runs/r22_rebuild.rst](runs/r22_rebuild.rst)) behind it. Run r22 built every stage again from an empty build folder with `make signoff` from a clean clone (at commit f8719ce, whose stages the later commits leave unchanged: every stage's content stamp still matched at 6119cf1), and every stage whose figures are on record gave them exactly (cells, hold buffers, router violations after each pass, wire length and vias), in 4 h 49 min, while `make views` rebuilt the committed LEF and Liberty models byte-identical. From the same clone at commit 6119cf1, `make signoff` ran the whole `signoff run` with `--record` in `o1`, `o0` and `shift` at SS, TT and FF beside every own check, simulation and timing report, and `make release` (`signoff run --release`) followed. The layout is the run of record's: run r18's placement and clock tree with the ECO on its routes, run r20's last ECO with a routing of only the changed nets ([runs/r20_last_eco.rst](runs/r20_last_eco.rst)), and run r21's threshold-voltage swaps that change no wire ([runs/r21_vt_release.rst](runs/r21_vt_release.rst)). On run r22:
 
