@@ -81,11 +81,34 @@ are estimates.
 
 The fixes inserted 821 hold buffers, against 3,382 in run r23's
 ``5_9_fix_o1`` to ``5_11_fix_shift`` (on routed clock edits) and 1,259 in
-run r22's; 820 of them are in ``shift``. Which shift paths asked for them
-was not traced. The packet far group's five delay buffers make its
-registers switch about 99 ps later, so that scan paths into that group
-from the registers of the packet main group lose that much hold, which
-is one likely cause; it was not checked.
+run r22's; 820 of them are in ``shift``. Sessions of ``openroad`` outside
+the flow, with the flow's shift constraints at FF on the stages'
+extractions, read where they came from:
+
+* before ``5_4_eco_shift`` (on ``5_3_eco_o1``), the worst shift hold
+  paths are crossings into synchronizers (``u_core_ctrl/u_sync_clear_request``
+  at -162.37 ps, the drop count's Gray copy into ``u_ahb_regs/u_sync_drop``
+  at -120.20 ps);
+* before ``5_11_fix_shift`` (on ``5_10_fix_o0``), the worst are input
+  paths from ``egr_ready`` into ``u_egr_link`` (``skid_valid`` at
+  -47.62 ps, ``egr_valid`` at -40.84 ps): an input delay of 182.08 ps
+  from ``scan_clk`` against a capture clock that reaches the ODU port
+  group's leaf at 270.33 ps, through the new port buffer
+  ``scan_clk_port``;
+* after it (``5_11_fix_shift`` on the same extraction), the worst shift
+  hold paths are input paths at +6.0 to +6.3 ps;
+* of the 583 instances named ``hold*`` that ``5_11_fix_shift`` added, 491
+  end, through other such buffers, at the D pins of port-group and
+  ``hclk`` registers, one at a scan input and 90 at the A pins of other
+  cells; the other 237
+  of the 820 buffers that the stage reports were not found under that
+  name.
+
+So the clock edits of ``5_7_eco_clock`` are followed by input hold
+misses in ``shift`` that ``5_4_eco_shift`` did not see. Why the input
+delay and the capture clock part there (the input delay's reference is
+the registers' mean arrival, and the nets of the clock edits have no
+wires at this point) was not established.
 
 2 The packet far group's lag
 ============================
