@@ -21,7 +21,7 @@ whole flow, with its four routings, took 8 to 9 hours, longer than a
 working session whose build folder may not survive it. On this machine
 every stage takes 1.5 to 2 times as long (section 1).
 
-The run had reached the second pass of ``5_12_fix_routed`` when this
+The run had reached the third pass of ``5_12_fix_routed`` when this
 record was written, and it ends there; there is no final layout, no
 extraction of the full routing and no sign-off figure.
 
@@ -70,7 +70,7 @@ synthesis               10 min     72,232 cells and 13 macros, 24,769.9 um2
                                    before; no edit
 ``5_11_fix_shift``      6 min      hold -67.36 ps before, +5.01 ps after;
                                    820 hold buffers; 27,299 um2
-``5_12_fix_routed``     see below  started 19:30
+``5_12_fix_routed``     see below  started 19:30, ended by the stop
 ======================= ========== ==========================================
 
 The setup and hold figures of ``5_3_eco_o1`` to ``5_11_fix_shift`` are the
@@ -157,16 +157,21 @@ the full routes of ``5_6_eco_routed`` was 108.4 ps.
 3 The full routing
 ==================
 
-``5_12_fix_routed`` started at 19:30 on 12 threads. Pin access took 4 min
-as in ``5_2_routed``, whose first pass took 28 min on this machine, against
-about 13 min on run r24's. Run r24's full routing of ``5_6_eco_routed`` took
-10 passes in 70 min there, so this one was expected to take about 2 h 10
-min here and to end after this record had to be written.
+``5_12_fix_routed`` started at 19:30 on 12 threads (its log): pin access
+took 3 min 32 s, the first pass 27 min 41 s and ended with 40,899
+violations, and the second 38 min 2 s, with 12,040 left and 37.9 GB at
+its peak. The second pass ran beside a CI run on 4 cores (``.ci/run`` in
+a clean clone of commit 27c2cb1), which slowed it. The third pass had
+started at 20:42 and had not ended at 21:10, when this record was last
+written; the stop of the session ends the run there. Run r24's full
+routing of ``5_6_eco_routed`` took 10 passes in 70 min on its machine,
+from 39,958 to 11,707 violations in its first two, so this one would have
+taken about 2 h 10 min here.
 
 4 What did not run, and the time the flow takes
 ===============================================
 
-No stage after the first passes of ``5_12_fix_routed`` ran: no extraction
+No stage after the third pass of ``5_12_fix_routed`` ran: no extraction
 of the full routes, no check of the core tree's skew and insertion, none
 of the last repairs, the last routing, the threshold-voltage swaps, the
 finish stage, the views or ``signoff run``. The targets (core skew within
@@ -174,11 +179,13 @@ finish stage, the views or ``signoff run``. The targets (core skew within
 measured.
 
 The shortened flow, added up from run r24's stage times on the faster
-machine and run r23's for the stages after ``5_12_fix_routed`` (halved for
-that machine), takes about 5 h 15 min to the sign-off command's end:
-1 h 50 min to ``5_5_eco_o0``, 15 min for the clock ECO and the fixes,
-about 80 min for the full routing and its extraction, and about 2 h 10 min
-for the last repairs, the last routing, the swaps, the finish stage, the
-views and ``signoff run``. On this machine the first 2 h 35 min reached
-only ``5_5_eco_o0``, so the same flow would take about 8 hours here.
-These are estimates from wall-clock times, not runs.
+machine and from run r23's for the stages after ``5_12_fix_routed``
+(halved for that machine), takes about 5 to 6 hours to the sign-off
+command's end: 1 h 30 min to 1 h 50 min to ``5_5_eco_o0``, about 15 min
+for the clock ECO and the fixes, about 80 min for the full routing and
+its extraction, and 2 to 2 1/2 hours for the last repairs, the last
+routing (20 to 60 min), the swaps, the routing of the last violations
+(none to 40 min), the finish stage, the views and ``signoff run``. On
+this machine the first 2 h 35 min reached only ``5_5_eco_o0``, so the
+same flow would take about 8 to 9 hours here. These are estimates from
+wall-clock times, not runs.
