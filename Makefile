@@ -117,7 +117,7 @@ STAGE_THREADS_5_4_eco_shift_extract     := 8
 STAGE_THREADS_5_5_eco_o0                := 8
 STAGE_THREADS_5_5_eco_o0_extract        := 8
 
-# ECO on the final routes
+# Clock edits and fixes on the first routes, and the full routing
 STAGE_THREADS_5_7_eco_clock             := 4
 STAGE_THREADS_5_7_eco_clock_extract     := 4
 STAGE_THREADS_5_9_fix_o1                := 4

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_final.tcl : last timing repairs on the routed database, one mode a run
+# eco_final.tcl : timing repairs after the clock edits, one mode a run
 # =============================================================================
 
 # Each mode's run reads the parasitics extracted after the previous run.

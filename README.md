@@ -103,7 +103,7 @@ It runs the model's tests, `signoff run signoff/prudhoe_map.toml --only lock,des
 | `make signoff` | every stage to GDS, the views, the whole `signoff run` with `--record`, and beside it every own check and simulation and the timing reports |
 | `make release` | `signoff run --release` on the final layout: the release bars, with the figures compared with `runs/signoff.csv` |
 
-`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). On the machine of run r22 the whole rebuild from an empty build folder took 4 h 49 min through the stages (the five routings 16, 59, 14, 76 and 37 minutes on 12 threads) and 12 minutes of `make views`; its `make signoff` on the built folder took 38 minutes at commit db5fc74 and 46 minutes at commit 6119cf1, which wrote the three SDC views again first, and `make release` 37 minutes at commit db5fc74 and 48 minutes at commit 6119cf1 (beside a CI run). The committed files in `views/` are those of run r21, which run r22 rebuilt byte-identical. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
+`make signoff` rebuilds every result from a clean checkout, through the ECO stages, and writes the command's figures to `runs/signoff.csv`; the own checks and simulations run beside the command. Run r16's `make signoff` at commit d0e146a took about 2 h 31 min of detailed routing on 12 threads (38.4 GB at its peak) and 66 minutes of `signoff run` on 12 cores. Run r18's ECO on the final routes adds a one-pass clock routing (34 minutes), three repair sessions and a last routing of every net (2 h 35 min on 12 threads, 37.9 GB); its `signoff run` took 61 minutes on 12 cores. Run r20's last repairs add three repair sessions and a routing of the changed nets (3 h 44 min on 12 threads, of which about 2 h 10 min went to three attempts that stopped on DRT-1231; the fourth took 1 h 25 min, 39.0 GB). Run r21's swaps add two sessions of about four minutes each, and its `make signoff` at commit f353f7c, on a build folder whose stages were up to date, took 68 minutes (the command on 10 cores, 4 for the own checks). On the machine of run r22 the whole rebuild from an empty build folder took 4 h 49 min through the stages (the five routings 16, 59, 14, 76 and 37 minutes on 12 threads) and 12 minutes of `make views`; its `make signoff` on the built folder took 38 minutes at commit db5fc74 and 46 minutes at commit 6119cf1, which wrote the three SDC views again first, and `make release` 37 minutes at commit db5fc74 and 48 minutes at commit 6119cf1 (beside a CI run). The flow at this commit keeps three of those five routings, beside the routing of the last violations that run r23 added, since the first ECO's database is no longer routed in full and the clock edits get no routing of their own; run r25's record gives the times that it is expected to take, about 5 to 6 hours to the end of the sign-off command on run r24's machine, estimated from earlier runs' stage times ([runs/r25_shorter_flow.rst](runs/r25_shorter_flow.rst), section 4). The committed files in `views/` are those of run r21, which run r22 rebuilt byte-identical. A stage is redone when the content of its inputs changes, through hash stamps in `build/prudhoe_map/stamps`. The reference model writes the known-answer vectors with `python3 model/prudhoe_map_model.py vectors tests/cases`.
 
 ## Layout of the repository
 
