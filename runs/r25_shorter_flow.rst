@@ -21,7 +21,7 @@ whole flow, with its four routings, took 8 to 9 hours, longer than a
 working session whose build folder may not survive it. On this machine
 every stage takes 1.5 to 2 times as long (section 1).
 
-The run had reached the third pass of ``5_12_fix_routed`` when this
+The run had reached the fourth pass of ``5_12_fix_routed`` when this
 record was written, and it ends there; there is no final layout, no
 extraction of the full routing and no sign-off figure.
 
@@ -161,9 +161,9 @@ the full routes of ``5_6_eco_routed`` was 108.4 ps.
 took 3 min 32 s, the first pass 27 min 41 s and ended with 40,899
 violations, and the second 38 min 2 s, with 12,040 left and 37.9 GB at
 its peak. The second pass ran beside a CI run on 4 cores (``.ci/run`` in
-a clean clone of commit 27c2cb1), which slowed it. The third pass had
-started at 20:42 and had not ended at 21:10, when this record was last
-written; the stop of the session ends the run there. Run r24's full
+a clean clone of commit 27c2cb1), which slowed it. The third pass
+started at 20:42 and ended at about 21:12 with 11,844 violations; the
+stop of the session ends the run in the fourth. Run r24's full
 routing of ``5_6_eco_routed`` took 10 passes in 70 min on its machine,
 from 39,958 to 11,707 violations in its first two, so this one would have
 taken about 2 h 10 min here.
@@ -171,7 +171,7 @@ taken about 2 h 10 min here.
 4 What did not run, and the time the flow takes
 ===============================================
 
-No stage after the third pass of ``5_12_fix_routed`` ran: no extraction
+No stage after the third pass of ``5_12_fix_routed`` ended: no extraction
 of the full routes, no check of the core tree's skew and insertion, none
 of the last repairs, the last routing, the threshold-voltage swaps, the
 finish stage, the views or ``signoff run``. The targets (core skew within
